@@ -47,7 +47,11 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} {
       dict set drivers $net [$iterm getInst]
     } elseif {[string match BUF* $master]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      # the tree builder's dummy loads leave their outputs open
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
     } elseif {[string match SDF* $master]} {
       dict set leaf_nets $net 1
     }

@@ -40,6 +40,10 @@ puts $figures [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cm
 puts $figures [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $figures [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $figures [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach group {clk hclk} {
+  set path [find_timing_paths -path_delay max -path_group $group]
+  puts $figures [format "%s_setup_wns_ps %.1f" $group [get_property $path slack]]
+}
 close $figures
 
 write_guides $build/5_grt.guide

@@ -38,8 +38,9 @@ foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -dont_require_terminals
 }
 
-# bump feeds: each rail's bumps stand on a 40 um lattice centred on the die, the ground lattice shifted by half a pitch
-# in both directions; a bump's 16 um pad feeds every M9 strap of its net that runs under it
+# bump feeds: each rail's bumps stand on a 40 um lattice anchored on the die's south-west corner, the ground
+# lattice shifted by half a pitch both ways, so that the feeds move only when the outline crosses a lattice line;
+# a bump's 16 um pad feeds every M9 strap of its net that runs under it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
@@ -47,7 +48,7 @@ set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set bump_pitch 40.0
 set pad_width 16.0
 set feeds [open $build/power_sources.txt w]
-foreach net [list $power_net $ground_net] shift {0.0 0.5} {
+foreach net [list $power_net $ground_net] first_x {10.0 30.0} first_y {15.0 35.0} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -57,10 +58,8 @@ foreach net [list $power_net $ground_net] shift {0.0 0.5} {
     }
   }
   set straps [lsort -unique -real $straps]
-  set first [expr {fmod($die_width / 2 + $shift * $bump_pitch, $bump_pitch)}]
-  for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    set first_row [expr {fmod($die_height / 2 + $shift * $bump_pitch, $bump_pitch)}]
-    for {set y $first_row} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $first_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
       foreach strap $straps {
         if {abs($strap - $x) <= $pad_width / 2} {
           puts $feeds [format "%s M9 %.3f %.3f" $net $strap $y]

@@ -2,13 +2,16 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 # detailed routing takes an hour or more, so a block far from closing setup stops here; routing usually gains
-# 20 to 45 ps over the global route estimate, hence a floor of about 5% of the clk period, while a few hold
-# misses are cheap to mend after routing
+# 20 to 45 ps over the global route estimate, hence a floor of about 5% of the clk period
+# the floor holds the clock groups only, because the set_max_delay group is led by rst_n, whose bound also counts
+# the tree's latency at the reference register and cannot be met by routing; a few hold misses are cheap to mend later
 set figures [open $build/reports/global_route.txt]
 set global [string trim [read $figures]]
 close $figures
-if {[dict get $global setup_wns_ps] < -45.0} {
-  error "route: timing at global route is too far off for detailed routing ($global)"
+foreach group {clk hclk} {
+  if {[dict get $global ${group}_setup_wns_ps] < -45.0} {
+    error "route: $group setup at global route is too far off for detailed routing ($global)"
+  }
 }
 
 read_db $build/5_grt.odb

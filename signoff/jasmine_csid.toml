@@ -60,5 +60,5 @@ from = ["u_cfg_cdc.prof_index", "u_cfg_cdc.prof_carried_valid", "u_cfg_cdc.prof_
 reason = "handshake data, held stable while the request is high and taken on the synchronized request"
 
 [power]
-sources.VDD = [["M9", 7.080, 25.475], ["M9", 17.080, 25.475], ["M9", 7.080, 65.475], ["M9", 17.080, 65.475], ["M9", 7.080, 105.475], ["M9", 17.080, 105.475], ["M9", 47.080, 25.475], ["M9", 57.080, 25.475], ["M9", 47.080, 65.475], ["M9", 57.080, 65.475], ["M9", 47.080, 105.475], ["M9", 57.080, 105.475], ["M9", 87.080, 25.475], ["M9", 97.080, 25.475], ["M9", 87.080, 65.475], ["M9", 97.080, 65.475], ["M9", 87.080, 105.475], ["M9", 97.080, 105.475], ["M9", 127.080, 25.475], ["M9", 137.080, 25.475], ["M9", 127.080, 65.475], ["M9", 137.080, 65.475], ["M9", 127.080, 105.475], ["M9", 137.080, 105.475], ["M9", 167.080, 25.475], ["M9", 177.080, 25.475], ["M9", 167.080, 65.475], ["M9", 177.080, 65.475], ["M9", 167.080, 105.475], ["M9", 177.080, 105.475], ["M9", 207.080, 25.475], ["M9", 217.080, 25.475], ["M9", 207.080, 65.475], ["M9", 217.080, 65.475], ["M9", 207.080, 105.475], ["M9", 217.080, 105.475], ["M9", 247.080, 25.475], ["M9", 257.080, 25.475], ["M9", 247.080, 65.475], ["M9", 257.080, 65.475], ["M9", 247.080, 105.475], ["M9", 257.080, 105.475]]
-sources.VSS = [["M9", 32.080, 5.475], ["M9", 32.080, 45.475], ["M9", 32.080, 85.475], ["M9", 32.080, 125.475], ["M9", 72.080, 5.475], ["M9", 72.080, 45.475], ["M9", 72.080, 85.475], ["M9", 72.080, 125.475], ["M9", 112.080, 5.475], ["M9", 112.080, 45.475], ["M9", 112.080, 85.475], ["M9", 112.080, 125.475], ["M9", 152.080, 5.475], ["M9", 152.080, 45.475], ["M9", 152.080, 85.475], ["M9", 152.080, 125.475], ["M9", 192.080, 5.475], ["M9", 192.080, 45.475], ["M9", 192.080, 85.475], ["M9", 192.080, 125.475], ["M9", 232.080, 5.475], ["M9", 232.080, 45.475], ["M9", 232.080, 85.475], ["M9", 232.080, 125.475]]
+sources.VDD = [["M9", 7.080, 15.000], ["M9", 17.080, 15.000], ["M9", 7.080, 55.000], ["M9", 17.080, 55.000], ["M9", 7.080, 95.000], ["M9", 17.080, 95.000], ["M9", 47.080, 15.000], ["M9", 57.080, 15.000], ["M9", 47.080, 55.000], ["M9", 57.080, 55.000], ["M9", 47.080, 95.000], ["M9", 57.080, 95.000], ["M9", 87.080, 15.000], ["M9", 97.080, 15.000], ["M9", 87.080, 55.000], ["M9", 97.080, 55.000], ["M9", 87.080, 95.000], ["M9", 97.080, 95.000], ["M9", 127.080, 15.000], ["M9", 137.080, 15.000], ["M9", 127.080, 55.000], ["M9", 137.080, 55.000], ["M9", 127.080, 95.000], ["M9", 137.080, 95.000], ["M9", 167.080, 15.000], ["M9", 177.080, 15.000], ["M9", 167.080, 55.000], ["M9", 177.080, 55.000], ["M9", 167.080, 95.000], ["M9", 177.080, 95.000], ["M9", 207.080, 15.000], ["M9", 217.080, 15.000], ["M9", 207.080, 55.000], ["M9", 217.080, 55.000], ["M9", 207.080, 95.000], ["M9", 217.080, 95.000], ["M9", 247.080, 15.000], ["M9", 257.080, 15.000], ["M9", 247.080, 55.000], ["M9", 257.080, 55.000], ["M9", 247.080, 95.000], ["M9", 257.080, 95.000]]
+sources.VSS = [["M9", 22.080, 35.000], ["M9", 32.080, 35.000], ["M9", 22.080, 75.000], ["M9", 32.080, 75.000], ["M9", 22.080, 115.000], ["M9", 32.080, 115.000], ["M9", 62.080, 35.000], ["M9", 72.080, 35.000], ["M9", 62.080, 75.000], ["M9", 72.080, 75.000], ["M9", 62.080, 115.000], ["M9", 72.080, 115.000], ["M9", 102.080, 35.000], ["M9", 112.080, 35.000], ["M9", 102.080, 75.000], ["M9", 112.080, 75.000], ["M9", 102.080, 115.000], ["M9", 112.080, 115.000], ["M9", 142.080, 35.000], ["M9", 152.080, 35.000], ["M9", 142.080, 75.000], ["M9", 152.080, 75.000], ["M9", 142.080, 115.000], ["M9", 152.080, 115.000], ["M9", 182.080, 35.000], ["M9", 192.080, 35.000], ["M9", 182.080, 75.000], ["M9", 192.080, 75.000], ["M9", 182.080, 115.000], ["M9", 192.080, 115.000], ["M9", 222.080, 35.000], ["M9", 232.080, 35.000], ["M9", 222.080, 75.000], ["M9", 232.080, 75.000], ["M9", 222.080, 115.000], ["M9", 232.080, 115.000]]
