@@ -58,6 +58,33 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
+# registers that drive an output port carry the port's name, and in extracted parasitics an inner node of the
+# port's net, written PORT[n]:k, then reads as pin k of that register, so the parasitics do not load; such a
+# register takes the suffix _reg
+set ports {}
+foreach line [split [tee -q -s result.string select -list o:* i:*] \n] {
+  if {[regexp "^$design/(.+)\$" [string trim $line] -> name]} {
+    lappend ports $name
+  }
+}
+set cell_names {}
+foreach line [split [tee -q -s result.string select -list c:*] \n] {
+  if {[regexp "^$design/(.+)\$" [string trim $line] -> name]} {
+    lappend cell_names $name
+  }
+}
+yosys cd $design
+set renamed 0
+foreach cell $cell_names {
+  regsub {\[[0-9]+\]$} $cell {} base
+  if {$base in $ports} {
+    yosys rename $cell [string replace $cell 0 [string length $base]-1 ${base}_reg]
+    incr renamed
+  }
+}
+yosys cd ..
+puts "synth: $renamed registers named after a port take the suffix _reg"
+
 # reports
 tee -o $build/synth_check.txt check
 check -assert -mapped

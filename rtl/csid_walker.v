@@ -677,6 +677,10 @@ module csid_walker (
   end
 
   // field register, filled eight fields a pass
+  // kept as sixteen registers, not a memory: as a memory, synthesis widened it
+  // to two words of 56 bits, and the registers lost the names that tie them to
+  // this array in the equivalence check against the RTL
+  (* mem2reg *)
   reg [6:0] fields [0:15];
   reg [7:0] field_write;
   reg [4:0] field_rank [0:7];
