@@ -81,10 +81,13 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 
-# whole sign-off from a clean checkout: the layout, the command, then the own checks on the final database
+# whole sign-off from a clean checkout: the layout, the command with its figures recorded, then the own checks on
+# the final database; the own checks run whatever the command's verdict, and the target fails if either failed
 .PHONY: signoff
 signoff: backend
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check-scan check-targets CHECK_DB=$(B)/6_final.odb
-	$(MAKE) check-floorplan
-	bash scripts/four_state.sh
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) check-scan check-targets CHECK_DB=$(B)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	bash scripts/four_state.sh || status=1; \
+	exit $$status

@@ -69,9 +69,12 @@ set_output_delay {*}$hclk_outside -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[15]}]
 
 # rst_n is asynchronous and reaches only its synchronizer in this mode: bound the wire, leave hold to the synchronizer
+# the bound is two periods from the outside edge; the input delay already holds the mean clock latency and half a
+# period outside, which leaves the wire about one period at the slow corner, so that a few delay cells for the
+# hold of shift mode, where the same wire is timed as a clk input, still fit
 set_input_delay {*}$clk_outside -max 444 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 source [file join [file dirname [info script]] jasmine_csid_crossings.sdc]

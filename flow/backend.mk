@@ -20,14 +20,15 @@ define report
 	@cat $@
 endef
 
-.PHONY: cts global-route route finish views backend
+.PHONY: cts global-route route eco finish views backend
 
 cts: $(B)/5_cts.odb $(B)/reports/cts_timing.txt
 global-route: $(B)/5_grt.odb
 route: $(B)/5_route.odb $(B)/reports/route_timing.txt
+eco: $(B)/5_eco.odb
 finish: $(B)/6_final.gds
 views: $(VIEWS) $(B)/reports/final_timing.txt
-backend: cts route finish views
+backend: cts route eco finish views
 
 $(B)/cts.inputs: $(B)/4_place.odb flow/cts.tcl flow/timing.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
 	$(stamp)
@@ -56,7 +57,14 @@ $(B)/5_route.odb: $(B)/route.inputs
 $(B)/reports/route_timing.txt: $(B)/5_route.odb flow/report.tcl flow/summary.tcl $(SETTINGS) $(wildcard constraints/*.sdc)
 	$(call report,route)
 
-$(B)/finish.inputs: $(B)/5_route.odb flow/finish.tcl flow/picture.py $(SETTINGS) FORCE
+$(B)/eco.inputs: $(B)/5_route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
+	$(stamp)
+
+$(B)/5_eco.odb: $(B)/eco.inputs
+	$(call run,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
+	@sed 's/^/eco: /' $(B)/reports/eco.txt
+
+$(B)/finish.inputs: $(B)/5_eco.odb flow/finish.tcl flow/picture.py $(SETTINGS) FORCE
 	$(stamp)
 
 $(B)/6_final.gds: $(B)/finish.inputs

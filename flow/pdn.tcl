@@ -9,22 +9,26 @@ add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -gr
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
-# core grid: rails on M1 and M2, straps on M5 and M6, wide straps on M8 and M9 for the bumps
-# the rails carry most of the drop, so the M5 straps stand at half the kit's pitch
-# M6 and M8 both run east-west and M7 carries no straps, so each M8 strap lies over an M6 strap of its net
-# and joins it by stacked vias along its length
+# core grid: rails on M1 and M2, straps on M5 and M6, narrow straps on M7, wide straps on M8 and M9 for the bumps
+# the rails carry most of the drop, so the M5 straps stand at half the kit's pitch and 0.216 um wide, and the M6
+# straps, which feed them, every 2.5 um for each net, so that every SRAM, 6 um tall, has M6 of both nets over it;
+# a 0.12 um M5 and M6 every 10 um left the beam-bank SRAMs' ground 4.2% down at sign-off
+# M7 runs north-south and its shapes may be at most 0.64 um wide across, so M6 reaches M8 through M7 straps at their
+# crossings; stacking M6 to M8 directly, where both run east-west, left strap-long M7 bars that break that rule
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.962 -pitch 2.5 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 0.144
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default via arrays break the cut spacing from V6 up
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # srams: their rails lie on M4, joined to the core's M5 straps that pass over them

@@ -3,8 +3,8 @@ set_thread_count $threads
 
 # detailed routing takes an hour or more, so a block far from closing setup stops here; routing usually gains
 # 20 to 45 ps over the global route estimate, hence a floor of about 5% of the clk period
-# the floor holds the clock groups only, because the set_max_delay group is led by rst_n, whose bound also counts
-# the tree's latency at the reference register and cannot be met by routing; a few hold misses are cheap to mend later
+# the floor holds the clock groups only; the set_max_delay group holds the crossings and rst_n, which the eco stage
+# mends with the rest; a few hold misses are cheap to mend later
 set figures [open $build/reports/global_route.txt]
 set global [string trim [read $figures]]
 close $figures

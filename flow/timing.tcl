@@ -7,6 +7,9 @@ proc read_flow_constraints {} {
   # shift paths get their hold repair in this mode too; scan_en itself settles long before a shift clock
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  # in shift mode rst_n bypasses its synchronizer and is timed as a clk input, so its hold to the first stage is a
+  # true check there; the wire is the same in this mode, so the flow repairs that hold here as well
+  unset_path_exceptions -hold -from [get_ports rst_n]
   set_max_fanout 24 [current_design]
 }
 
