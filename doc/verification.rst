@@ -131,6 +131,40 @@ output (``pl_tready``, ``dsc_tvalid``, ``vec_tvalid``, ``vec_tlast``,
 ``ahb_hreadyout``, ``ahb_hresp``) is unknown after both resets. It was seen
 to fail on a copy whose ``pl_tready`` was driven unknown.
 
+``make signoff`` runs these after the sign-off command, on the final
+database, whatever the command's verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - scripts/scan_shift.sh
+     - traces all sixteen chains from scan output to scan input through
+       the database and flushes a random pattern through each in shift
+       mode; any differing bit fails
+     - a broken copy of the chains, when the script was added
+   * - scripts/check_targets.tcl
+     - SLVT share at most 32% of the standard cells, starting utilization
+       46 ± 1%, instance count at most 100,000 (synthesized and in the
+       layout, taps and fill aside)
+     - a missing synthesis report (``FAIL synth_report: cannot read``), and
+       the first routed database, whose 109,454 cells are over the
+       ceiling (``FAIL cells: 109454, at most 100000``)
+   * - scripts/check_floorplan.tcl
+     - outline, starting utilization 46 ± 0.5%, payload and beam-bank
+       SRAM positions, channels, halos, pin edges, routing layers and the
+       sixteen chains
+     - a copy of the placed database with one beam-bank SRAM moved 20 um
+       west and 30 um south (``FAIL beam_banks``, ``FAIL channels``,
+       ``FAIL halos``)
+   * - scripts/four_state.sh
+     - see above
+     - see above
+
+Each check also fails when a file it reads is missing or unreadable.
+
 Not covered
 -----------
 
