@@ -81,3 +81,30 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - 12,944
      - placement.rst
+   * - first routed pass, flow at commit 1051182
+     - detailed route
+     - −9.7
+     - −17.1
+     - −4.3 (FF)
+     - 0
+     - 0 router; 26 at sign-off (M7.W.2)
+     - 14,643
+     - first_pass.rst
+   * - same database, sign-off run (not recorded)
+     - sign-off
+     - +0.8
+     - 0
+     - −39.1 (shift, ``rst_n``)
+     - –
+     - 26 (M7.W.2)
+     - 14,643
+     - first_pass.rst
+   * - full pass from a clean checkout (commit 56f7337, ECO stage e10f0bc)
+     - sign-off
+     - +13.5
+     - 0
+     - −2.4 (FF, ``scan_in[0]``)
+     - 0
+     - 0
+     - 14,598
+     - release_pass.rst
