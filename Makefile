@@ -27,11 +27,12 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place check-floorplan early power-sources check-power-sources clean FORCE
+.PHONY: synth floorplan pdn global-place place check-floorplan early power-sources check-power-sources clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
+global-place: $(B)/3_gpl.odb
 place: $(B)/4_place.odb
 
 $(B)/synth.inputs: $(SOURCES) flow/synth.tcl $(SETTINGS) FORCE
@@ -54,18 +55,29 @@ $(B)/pdn.inputs: $(B)/2_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
 $(B)/3_pdn.odb: $(B)/pdn.inputs
 	$(call run,pdn,openroad -exit -no_init flow/pdn.tcl)
 
-$(B)/place.inputs: $(B)/3_pdn.odb flow/place.tcl flow/scan.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
+$(B)/global_place.inputs: $(B)/3_pdn.odb flow/global_place.tcl flow/scan.tcl flow/timing.tcl $(SETTINGS) \
+  $(wildcard constraints/*.sdc) FORCE
+	$(stamp)
+
+$(B)/3_gpl.odb: $(B)/global_place.inputs
+	$(call run,global_place,openroad -exit -no_init flow/global_place.tcl)
+	@grep '^scan: chain' $(B)/logs/global_place.log | head -3
+
+$(B)/place.inputs: $(B)/3_gpl.odb flow/place.tcl flow/timing.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
 	$(stamp)
 
 $(B)/4_place.odb: $(B)/place.inputs
 	$(call run,place,openroad -exit -no_init flow/place.tcl)
 	@grep -A3 'worst slack' $(B)/reports/place_timing.rpt || true
 
-check-floorplan: $(B)/4_place.odb
-	FLOORPLAN_DB=$(B)/2_floorplan.odb PLACED_DB=$(B)/4_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# ci holds the global placement to the floorplan and scan targets, make signoff the final database
+PLACED_DB ?= $(B)/4_place.odb
 
-early: $(B)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/4_place.odb
+check-floorplan: $(PLACED_DB) $(B)/2_floorplan.odb
+	FLOORPLAN_DB=$(B)/2_floorplan.odb PLACED_DB=$(PLACED_DB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
 power-sources: $(B)/3_pdn.odb
 	tclsh scripts/power_sources.tcl

@@ -637,23 +637,51 @@ block and the output register, so one cycle is held in hand.
 Sizing
 ------
 
-LANES is the sizing parameter, 4 to 12 with 240 mod LANES = 0, set from the
-first synthesis with scan to come nearest 50,000 placed standard cells
-(without tap, fill and decap cells). The first synthesis gave about 12,200
-cells a lane and 41,000 for the rest, so LANES is 4, the allowed value
-nearest the planned size, and a vector takes 60 cycles on the east port. Lanes in phase A at the same time start at least 20 cycles
-apart, and phase A reads bank ⌊c/4⌋ in its cycle c, so two lanes never read
-one bank in one cycle.
+LANES is the sizing parameter, 4 to 12 with 240 mod LANES = 0. The first
+estimate of about 50,000 placed standard cells did not hold: trial synthesis
+with scan gave about 12,200 cells a lane (1,938 flops and eight 16 x 8
+multipliers) and 41,000 for the rest. LANES is therefore 4, the smallest
+allowed value, and a vector takes 60 cycles on the east port.
+
+The planned size is corrected to about 92,000 synthesized cells and about
+109,000 standard cells in the routed layout, where the clock tree, the port
+buffers and the timing repair add the difference (tap, fill and decap cells
+are not counted). The function is neither cut nor padded to approach the
+first estimate. The limits keep ``cells = 100000`` as the planned synthesized
+size, so sign-off's size check bounds synthesis at 150,000 cells. The layout
+count is reported by the project's own target check and is not judged
+against a ceiling.
+
+Lanes in phase A at the same time start at least 20 cycles apart, and phase
+A reads bank ⌊c/4⌋ in its cycle c, so two lanes never read one bank in one
+cycle.
 
 Sizes and margins
 -----------------
 
-The outline follows from the synthesized netlist at four lanes. Its standard
-cells take 12,520 um2 once every flop is swapped for its scan twin, the taps
-take 116 um2 and the sixteen macros 2,554 um2 (four of 8.93 x 42.0 um and
-twelve of 14.63 x 6.0 um). At 46% utilization the core is 33,030 um2, which
-at two to one gives a core of 258.1 x 128.0 um and a die of about
-260 x 130 um. The lanes take two rows of two in the east half.
+The outline was derived from the synthesized netlist at four lanes and was
+fixed at RTL freeze. Its standard cells take 12,520 um2 once every flop is
+swapped for its scan twin, the taps take 116 um2 and the sixteen macros
+2,554 um2 (four of 8.93 x 42.0 um and twelve of 14.63 x 6.0 um). At 46%
+starting utilization and two to one this gave the outline that the floorplan
+now takes as fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Size
+     - Area
+   * - Die
+     - 262.44 x 131.22 um
+     - 34,438 um2 (limit 34,440 um2)
+   * - Core
+     - 260.28 x 129.06 um
+     - 33,592 um2
+
+The core is inset by 20 sites (1.08 um) east and west and by four rows
+(1.08 um) north and south. The starting utilization at RTL freeze was 45.97%.
+The lanes take two rows of two in the east half.
 
 The port budgets leave the block the rest of the period after the time
 outside and the 27 ps of setup uncertainty:

@@ -25,7 +25,7 @@ endef
 cts: $(B)/5_cts.odb $(B)/reports/cts_timing.txt
 global-route: $(B)/5_grt.odb
 route: $(B)/5_route.odb $(B)/reports/route_timing.txt
-eco: $(B)/5_eco.odb
+eco: $(B)/5_eco.odb $(B)/reports/eco_timing.txt
 finish: $(B)/6_final.gds
 views: $(VIEWS) $(B)/reports/final_timing.txt
 backend: cts route eco finish views
@@ -57,12 +57,15 @@ $(B)/5_route.odb: $(B)/route.inputs
 $(B)/reports/route_timing.txt: $(B)/5_route.odb flow/report.tcl flow/summary.tcl $(SETTINGS) $(wildcard constraints/*.sdc)
 	$(call report,route)
 
-$(B)/eco.inputs: $(B)/5_route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
+$(B)/eco.inputs: $(B)/5_route.odb $(B)/reports/route_timing.txt flow/eco.tcl flow/timing.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
 	$(stamp)
 
 $(B)/5_eco.odb: $(B)/eco.inputs
 	$(call run,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
 	@sed 's/^/eco: /' $(B)/reports/eco.txt
+
+$(B)/reports/eco_timing.txt: $(B)/5_eco.odb flow/report.tcl flow/summary.tcl $(SETTINGS) $(wildcard constraints/*.sdc)
+	$(call report,eco)
 
 $(B)/finish.inputs: $(B)/5_eco.odb flow/finish.tcl flow/picture.py $(SETTINGS) FORCE
 	$(stamp)

@@ -108,6 +108,98 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# port registers to the mean
+# the tree builder balances port registers as plain leaves, so those at the far edges and the scan chain ends came
+# out 35 to 45 ps from the mean arrival; an early group gets a buffer in front of its clock pins, and a late group
+# is driven from one level further up the tree by a buffer of its own, one step a round
+set band 12.0
+set sides [port_register_sides]
+set offsets [port_register_offsets $sides clk]
+set before [port_offset_lines $offsets]
+foreach line $before {
+  puts "cts: port registers before balancing, $line"
+}
+set clock_buffer_master [[ord::get_db] findMaster $clock_buffer]
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set groups {}
+  dict for {inst entry} $offsets {
+    lassign $entry offset side pin
+    if {abs($offset) <= $band} {
+      continue
+    }
+    set iterm [[$block findInst $inst] findITerm CLK]
+    dict lappend groups [list [[$iterm getNet] getName] [expr {$offset < 0 ? "early" : "late"}]] $iterm
+  }
+  if {![dict size $groups]} {
+    break
+  }
+  dict for {key iterms} $groups {
+    lassign $key net_name direction
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set name port_clock_$added
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+    if {$direction eq "early"} {
+      [$buffer findITerm A] connect [$block findNet $net_name]
+    } else {
+      # two buffers up where the tree has them, so that the group's path is one buffer shorter; only through
+      # buffers, so that the level above carries the same gated clock
+      set feed [$block findNet $net_name]
+      for {set level 0} {$level < 2} {incr level} {
+        set driver ""
+        foreach candidate [$feed getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set feed [[$driver findITerm A] getNet]
+      }
+      if {$level == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        continue
+      }
+      [$buffer findITerm A] connect $feed
+    }
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set offsets [port_register_offsets $sides clk]
+  puts "cts: balancing round $round, $added buffers so far"
+}
+file mkdir $build/reports
+set channel [open $build/reports/cts_port_registers.txt w]
+foreach line [port_offset_lines $offsets] {
+  puts "cts: port registers after balancing, $line"
+  puts $channel "after $line"
+}
+foreach line $before {
+  puts $channel "before $line"
+}
+puts $channel "buffers $added"
+close $channel
+
 # slvt on the setup-critical cells
 # repair_timing swaps one cell a move and spent over half an hour on the lanes' datapath without moving its worst slack,
 # so the lvt gates with a failing output go to slvt at once, worst first, while slvt stays under 30% of the cells

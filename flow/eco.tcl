@@ -4,38 +4,80 @@ set_thread_count $threads
 
 # the last setup and hold misses, mended on the routed database with the routed wires' parasitics:
 # repair, legalize the new and resized cells, reroute only the nets whose pins changed or moved
-read_timing_views
-read_db $build/5_route.odb
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-# wire estimates for the nets that the repair adds, until they are routed
-source $platform/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+
+proc figures {file} {
+  set channel [open $file]
+  set result {}
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set result [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  return $result
 }
 
-file mkdir $build/reports
-proc slack_figures {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+# slack as sign-off reads it, from the route stage's sessions of one mode and one corner each
+set setup_wns Inf
+set hold_wns Inf
+foreach mode {func shift} {
+  set setup_wns [expr {min($setup_wns, [dict get [figures $build/reports/route_${mode}_slow.txt] setup_wns_ps])}]
+  foreach corner {slow typical fast} {
+    set hold_wns [expr {min($hold_wns, [dict get [figures $build/reports/route_${mode}_$corner.txt] hold_wns_ps])}]
+  }
 }
-set before [slack_figures]
 
-# the stage repairs and reroutes only when the routed database misses, since a detailed reroute after an eco costs
-# most of an hour here; on the first routed database this session read setup within 0.1 ps of sign-off's (+0.8 ps)
-lassign $before setup_wns setup_tns hold_wns hold_tns
-set repair [expr {$setup_wns < 0.0 || $hold_wns < 0.0}]
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps: %s" $setup_wns $hold_wns \
+# the views are extracted again after fill, which moved slack by well under a picosecond so far
+set guard 2.0
+set repair [expr {$setup_wns < $guard || $hold_wns < $guard}]
+puts [format "eco: setup WNS %.1f ps at slow, hold WNS %.1f ps: %s" $setup_wns $hold_wns \
   [expr {$repair ? "repairing" : "nothing to repair"}]]
 
-set touched {}
+file mkdir $build/reports
 set figures [open $build/reports/route.txt]
 set violations [dict get [string trim [read $figures]] violations]
 close $figures
+set touched {}
+set hold_difference 0.0
+set hold_margin 10.0
+set before [list $setup_wns $hold_wns]
+set after $before
+
 if {$repair} {
+  # both corners in one session, the parasitics read before the constraints as at sign-off
+  read_timing_views
+  read_db $build/5_route.odb
+  set block [ord::get_db_block]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+  }
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use
+  # wire estimates for the nets that the repair adds, until they are routed
+  source $platform/setRC.tcl
+
+  # with both corners loaded the port delays take one reference register for both, so hold at the fast corner
+  # reads differently from the session of that corner alone; the repair margin covers the largest difference
+  # over the worst endpoints of each mode
+  set compared 0
+  foreach mode {func shift} {
+    set channel [open $build/reports/route_${mode}_fast_hold_ends.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line endpoint alone
+      set pin [sta::find_pin $endpoint]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: no pin $endpoint in the routed database"
+      }
+      set here [get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes fast] 0] slack]
+      set hold_difference [expr {max($hold_difference, $here - $alone)}]
+      incr compared
+    }
+    close $channel
+  }
+  set hold_margin [expr {$hold_margin + $hold_difference}]
+  puts [format "eco: this session reads hold up to %.1f ps better than one corner alone (%d endpoints), margin %.1f ps" \
+    $hold_difference $compared $hold_margin]
+
   # where every cell stands and what it is, to find what the repair touched
   set was {}
   foreach inst [$block getInsts] {
@@ -43,13 +85,14 @@ if {$repair} {
   }
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  set_layer_adjustments
   global_route -start_incremental
 
-  # the margins match the earlier stages; setup moves are capped so that a netlist far from the clock keeps the
-  # stage's run time, since a large miss here is for the RTL or the placement, not for this stage
+  # setup moves are capped so that a netlist far from the clock keeps the stage's run time, since a large miss
+  # here is for the rtl or the placement, not for this stage
   repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
-  repair_timing -hold -setup_margin 0 -hold_margin 10 -verbose
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+  pad_scan_inputs $hold_margin none
   detailed_placement
   check_placement -verbose
 
@@ -83,28 +126,24 @@ if {$repair} {
     -drc_report_iter_step 10 \
     -verbose 1
   set violations [detailed_route_num_drvs]
-}
-write_db $build/5_eco.odb
+  write_db $build/5_eco.odb
 
-if {$repair} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_eco.spef
-  }
+  set after {}
 } else {
+  file copy -force $build/5_route.odb $build/5_eco.odb
   file copy -force $build/5_route.spef $build/5_eco.spef
 }
-set after [slack_figures]
 
+# after a repair, the figures come from the eco stage's own report sessions
 set figures [open $build/reports/eco.txt w]
-foreach label {before after} values [list $before $after] {
-  foreach name {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} value $values {
-    puts $figures [format "%s_%s %.1f" $label $name $value]
-  }
-}
+puts $figures [format "before_setup_wns_ps %.1f" [lindex $before 0]]
+puts $figures [format "before_hold_wns_ps %.1f" [lindex $before 1]]
 puts $figures "repaired $repair"
+puts $figures [format "hold_difference_ps %.1f" $hold_difference]
+puts $figures [format "hold_margin_ps %.1f" $hold_margin]
 puts $figures "nets_rerouted [dict size $touched]"
 puts $figures "violations $violations"
 close $figures

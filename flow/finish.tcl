@@ -71,17 +71,66 @@ exec klayout -zz \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # picture
-set macro_boxes [open $build/macros.txt w]
+# synthesis flattens the design, so only registers and macros keep their unit in the name. logic left
+# unnamed takes the unit of the nearest named cell it drives, failing that of the nearest cell driving it
+proc spread_units {owner_name cells backward} {
+  upvar $owner_name owner
+  for {set index 0} {$index < [llength $cells]} {incr index} {
+    set inst [lindex $cells $index]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] == $backward} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set next [$other getInst]
+        if {[$other isOutputSignal] == $backward && [$other getSigType] eq "SIGNAL" && ![info exists owner($next)]
+            && !($backward && [[$next getMaster] isSequential])} {
+          set owner($next) $owner($inst)
+          lappend cells $next
+        }
+      }
+    }
+  }
+  return $cells
+}
+set named {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    puts $macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  if {[regexp {^u_[a-z0-9_]+(\\\[[0-9]+\\\])?} [$inst getName] unit]} {
+    set owner($inst) [string map {\\ {}} $unit]
+    lappend named $inst
   }
 }
-close $macro_boxes
+spread_units owner [spread_units owner $named 1] 0
+
+# cell boxes by unit, backend buffers and clock tree without one
+set floorplan [open $build/floorplan.txt w]
+set die [$block getDieArea]
+puts $floorplan [format "die %.3f %.3f %.3f %.3f" \
+  [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set kind [$master getName]
+  } elseif {[info exists owner($inst)] && ([$master isSequential] || [regexp {^(u_|_[0-9]+_$)} [$inst getName]])} {
+    set kind $owner($inst)
+  } else {
+    set kind -
+  }
+  set box [$inst getBBox]
+  puts $floorplan [format "%s %.3f %.3f %.3f %.3f" $kind \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+close $floorplan
+
 exec klayout -zz \
   -rd gds=$build/6_final.gds \
-  -rd macros=$build/macros.txt \
+  -rd cells=$build/floorplan.txt \
   -rd picture=runs/layout.png \
   -r [file join [file dirname [info script]] picture.py] >@ stdout 2>@ stderr
 

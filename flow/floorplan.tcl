@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline: die twice as wide as tall, core inset by whole sites and rows
-set utilization 0.46
+# outline fixed at rtl freeze: die 262.44 x 131.22 um, core inset by 20 sites and 4 rows
+set die_width 262.44
+set die_height 131.22
 set site_width 0.054
 set row_height 0.27
 set margin_x [expr {20 * $site_width}]
@@ -101,56 +102,26 @@ proc place_macros {block core} {
   }
 }
 
-proc remove_taps_and_rows {block} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      odb::dbInst_destroy $inst
-    } elseif {[[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus UNPLACED
-    }
-  }
-  foreach row [$block getRows] {
-    odb::dbRow_destroy $row
+# die, core, macros and taps
+set core_box [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area $core_box
+source $platform/openRoad/make_tracks.tcl
+place_macros $block $core_box
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-
-# die, core, macros and taps for a core of about the given area; returns the tap area
-proc build_floorplan {block core_area} {
-  global margin_x margin_y site_width row_height halo tap_distance core_box platform
-  set dbu [$block getDbUnitsPerMicron]
-  set linear [expr {4 * $margin_y + 2 * $margin_x}]
-  set die_height [expr {($linear + sqrt($linear * $linear - 8 * (4 * $margin_x * $margin_y - $core_area))) / 4}]
-  set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set core_width [expr {round((2 * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-  set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] $die_height] \
-    -core_area $core_box
-  source $platform/openRoad/make_tracks.tcl
-  place_macros $block $core_box
-  tapcell -distance $tap_distance \
-    -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo \
-    -halo_width_y $halo
-  set tap_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-      set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  return $tap_area
-}
-
-# taps follow the core, so the first pass measures them and the second sizes the core with them
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set tap_area [build_floorplan $block $needed]
-set tap_density [expr {$tap_area / $needed}]
-remove_taps_and_rows $block
-set tap_area [build_floorplan $block [expr {($cell_area + $macro_area) / ($utilization - $tap_density)}]]
-
 lassign $core_box x0 y0 x1 y1
 set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
 puts [format "floorplan: core %.2f x %.2f um, cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.2f%%" \
@@ -158,9 +129,6 @@ puts [format "floorplan: core %.2f x %.2f um, cells %.1f um2, taps %.1f um2, mac
   [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # pins
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
 set middle [expr {$die_width / 2}]
 
 proc span {low high} {

@@ -5,13 +5,15 @@ set_thread_count $threads
 read_timing_views
 read_db $build/5_cts.odb
 set block [ord::get_db_block]
+# wire estimates ahead of the constraints, which take their port reference register from the clock arrivals
+source $platform/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_layer_adjustments
 set_dont_use $dont_use
 
 # global route; congestion left after its iterations stops the stage here
@@ -25,8 +27,9 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 10 -max_iterations 600 -verbose
-repair_timing -hold -setup_margin 0 -hold_margin 10 -verbose
-pad_scan_inputs 10 global_routing
+# routing moved fast-corner hold by up to 12 ps against this estimate on the first routed database
+repair_timing -hold -setup_margin 0 -hold_margin 15 -verbose
+pad_scan_inputs 15 global_routing
 
 global_route -start_incremental
 detailed_placement

@@ -1,41 +1,16 @@
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 set_thread_count $threads
 
 read_timing_views
-read_db $build/3_pdn.odb
+read_db $build/3_gpl.odb
 set block [ord::get_db_block]
 
-# a constraint that names nothing stops the flow
-utl::redirectStringBegin
-read_sdc constraints/jasmine_csid_func.sdc
-set sdc_messages [utl::redirectStringEnd]
-puts -nonewline $sdc_messages
-if {[regexp -line {^.*(not found|matches nothing|no matches).*$} $sdc_messages line]} {
-  error "place: the sdc names an object that does not exist ($line)"
-}
-
-# the flow times the shift paths as well, so that the scan enable gets its buffers and the chains their repair;
-# sign-off holds scan_en by case analysis in each mode, and test_mode stays low here as in func
-unset_case_analysis [get_ports scan_en]
-# scan_en settles long before the shift clocks and is clocked by neither domain, so only its hold is timed here
-set_false_path -setup -from [get_ports scan_en]
-# the scan enable reaches every register: a fanout limit makes repair build it a tree instead of a chain
-set_max_fanout 24 [current_design]
+read_flow_constraints
 
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $dont_use
-
-# global placement
-global_placement -density 0.60 -timing_driven -routability_driven
-
-# scan chains by placement: fifteen on clk, one on hclk
-set chain_clocks [concat [lrepeat 15 clk] hclk]
-set chains [stitch_scan_chains $block $chain_clocks {rst_n}]
-dict for {index order} $chains {
-  puts "scan: chain $index on [lindex $chain_clocks $index], [llength $order] registers"
-}
 
 # ports and electrical rules
 estimate_parasitics -placement
@@ -84,18 +59,6 @@ puts $summary [format "cell_area_um2 %.1f" $area]
 puts $summary [format "worst_setup_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "worst_hold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $summary
-
-# a constrained design leaves no endpoint unconstrained
-with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints}
-puts $setup_messages
-if {[regexp {(\d+) unconstrained endpoint} $setup_messages -> count] && $count > 0} {
-  error "place: $count unconstrained endpoints"
-}
-
-# every supply pin on its net
-foreach net [list $power_net $ground_net] {
-  check_power_grid -net $net -dont_require_terminals
-}
 
 # static drop at the bump feeds, an estimate from the timer's default activity
 # the kit gives M8 and M9 no resistance, so they take the extraction rules' values

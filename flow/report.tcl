@@ -11,20 +11,22 @@ define_corners $corner
 foreach lib [concat [liberty_files $kit_corner] [macro_liberty_files]] {
   read_liberty -corner $corner $lib
 }
-read_db $build/[dict get {cts 5_cts route 5_route final 6_final} $stage].odb
+read_db $build/[dict get {cts 5_cts route 5_route eco 5_eco final 6_final} $stage].odb
 set block [ord::get_db_block]
 
 # one mode and one corner a session, read as at sign-off
-set ::clock_tree_built 1
-read_sdc constraints/jasmine_csid_$mode.sdc
-set_propagated_clock [all_clocks]
+# parasitics come before the constraints, because the port delays take their reference register from the clock
+# arrivals at the moment the sdc is read; read the other way round, the fast corner's hold read 3.9 ps optimistic
 if {$stage eq "cts"} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
-  read_spef -corner $corner [dict get [list route $build/5_route.spef final $build/views/${design}_$corner.spef] $stage]
+  read_spef -corner $corner [dict get [list route $build/5_route.spef eco $build/5_eco.spef final $build/views/${design}_$corner.spef] $stage]
 }
+set ::clock_tree_built 1
+read_sdc constraints/jasmine_csid_$mode.sdc
+set_propagated_clock [all_clocks]
 
 file mkdir $build/reports
 set prefix $build/reports/${stage}_${mode}_$corner
@@ -35,6 +37,13 @@ foreach side {max min} name {setup hold} {
   puts $summary [format "%s_wns_ps %.1f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
   puts $summary [format "%s_tns_ps %.1f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
+
+# the worst hold endpoints, for the eco stage to compare its own session against
+set ends [open ${prefix}_hold_ends.txt w]
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+  puts $ends [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $ends
 
 set paths $prefix.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $paths

@@ -141,6 +141,31 @@ proc center_y {inst} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc port_location {block name} {
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  if {!$found} {
+    error "scan: $name is not placed"
+  }
+  return [list $x $y]
+}
+
+# the register nearest a point, leaving out those listed
+proc nearest_flop {flops point excluded} {
+  lassign $point x y
+  set best ""
+  foreach flop $flops {
+    if {$flop in $excluded} {
+      continue
+    }
+    set distance [expr {abs([center_x $flop] - $x) + abs([center_y $flop] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # one stripe of registers, up its west half and down its east half, so that a chain starts and ends near the south edge
 proc stripe_order {flops} {
   set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [center_x $flop] [center_y $flop]}]]
@@ -200,15 +225,21 @@ proc stitch_scan_chains {block chain_clocks asynchronous_ports} {
     set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [center_x $flop]}]]
     set count [llength $indices]
     set total [llength $by_x]
+    # stripes go west to east to the chains in the order of their scan_in pins, and each chain starts at the
+    # register nearest its scan_in pin and ends at the register nearest its scan_out pin, so that the port paths
+    # stay short
+    set indices [lmap entry [lsort -integer -index 1 [lmap index $indices {
+      list $index [lindex [port_location $block "scan_in\[$index\]"] 0]}]] {lindex $entry 0}]
     for {set stripe 0} {$stripe < $count} {incr stripe} {
+      set index [lindex $indices $stripe]
       set start [expr {$stripe * $total / $count}]
       set end [expr {($stripe + 1) * $total / $count - 1}]
-      set order [stripe_order [lmap entry [lrange $by_x $start $end] {lindex $entry 0}]]
+      set members [lmap entry [lrange $by_x $start $end] {lindex $entry 0}]
+      set first [nearest_flop $members [port_location $block "scan_in\[$index\]"] {}]
       # a synchronizer's first stage must not drive the scan output
-      if {[lindex $order end] in $first_stages} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-      }
-      dict set chains [lindex $indices $stripe] $order
+      set last [nearest_flop $members [port_location $block "scan_out\[$index\]"] [concat $first $first_stages]]
+      set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $members $first] $last]
+      dict set chains $index [concat $first [stripe_order $middle] $last]
     }
   }
 

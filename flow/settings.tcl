@@ -54,6 +54,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
 
+# global route capacity held back on each layer; M2 and M3 keep room for pin access, since the stock 0.25 on every
+# layer filled them to 40% while M6 and M7 stayed under 4%, and the router's first pass then left 35,000 markers,
+# most of them on M2
+proc set_layer_adjustments {} {
+  foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # supply
 set power_net VDD
 set ground_net VSS

@@ -55,6 +55,16 @@ set problems {}
 if {abs($ratio - 2.0) > 0.02} {
   lappend problems [format "width over height %.3f, 2 expected" $ratio]
 }
+# the outline of the specification, fixed at rtl freeze
+foreach {name box expected} [list die [list $die_x0 $die_y0 $die_x1 $die_y1] {0 0 262.44 131.22} \
+    core [list $x0 $y0 $x1 $y1] {1.08 1.08 261.36 130.14}] {
+  foreach value $box want $expected {
+    if {abs($value - $want) > 0.0005} {
+      lappend problems [format "%s %s, %s expected" $name [lmap v $box {format %.3f $v}] $expected]
+      break
+    }
+  }
+}
 verdict outline $problems [format "%.2f x %.2f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 proc macros_of {block master_name} {

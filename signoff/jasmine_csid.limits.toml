@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 instances planned; ceiling at twice that
+# planned cells: trial synthesis at four lanes gave about 92,000 against the
+# first estimate of 50,000; sign-off's size check allows 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -90,3 +91,8 @@ max = 240.0
 [[goal]]
 figure = "bench_max_descriptor_latency"
 max = 7.0
+
+# outline at RTL freeze: 262.44 x 131.22 um, 2:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34440.0
