@@ -37,9 +37,4 @@ if {[regexp {(\d+) unconstrained endpoint} $setup_messages -> count] && $count >
   error "place: $count unconstrained endpoints"
 }
 
-# every supply pin on its net
-foreach net [list $power_net $ground_net] {
-  check_power_grid -net $net -dont_require_terminals
-}
-
 write_db $build/3_gpl.odb

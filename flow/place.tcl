@@ -60,6 +60,11 @@ puts $summary [format "worst_setup_ps %.1f" [sta::time_sta_ui [sta::worst_slack_
 puts $summary [format "worst_hold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $summary
 
+# every supply pin on its net, once the cells sit in rows
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -dont_require_terminals
+}
+
 # static drop at the bump feeds, an estimate from the timer's default activity
 # the kit gives M8 and M9 no resistance, so they take the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
