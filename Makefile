@@ -74,7 +74,8 @@ $(B)/4_place.odb: $(B)/place.inputs
 PLACED_DB ?= $(B)/4_place.odb
 
 check-floorplan: $(PLACED_DB) $(B)/2_floorplan.odb
-	FLOORPLAN_DB=$(B)/2_floorplan.odb PLACED_DB=$(PLACED_DB) openroad -exit -no_init scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(B)/2_floorplan.odb PLACED_DB=$(PLACED_DB) GLOBAL_PLACEMENT=$(GLOBAL_PLACEMENT) \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)

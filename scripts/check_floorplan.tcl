@@ -189,7 +189,12 @@ foreach macro $macros {
     }
   }
 }
-foreach inst [$block getInsts] {
+# cells are judged only once legalized: at global placement they still overlap the halos, which the legalizer clears
+set legalized [expr {![info exists ::env(GLOBAL_PLACEMENT)] || $::env(GLOBAL_PLACEMENT) eq ""}]
+if {!$legalized} {
+  puts "note: halos holds rows only; cells of a global placement are not judged"
+}
+foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
