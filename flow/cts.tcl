@@ -121,6 +121,9 @@ foreach line $before {
 }
 set clock_buffer_master [[ord::get_db] findMaster $clock_buffer]
 set added 0
+set serial 0
+set trials {}
+set stuck {}
 for {set round 0} {$round < 4} {incr round} {
   set groups {}
   dict for {inst entry} $offsets {
@@ -129,6 +132,9 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set iterm [[$block findInst $inst] findITerm CLK]
+    if {[dict exists $stuck $iterm]} {
+      continue
+    }
     dict lappend groups [list [[$iterm getNet] getName] [expr {$offset < 0 ? "early" : "late"}]] $iterm
   }
   if {![dict size $groups]} {
@@ -145,7 +151,8 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set x [expr {$x / [llength $iterms]}]
     set y [expr {$y / [llength $iterms]}]
-    set name port_clock_$added
+    set name port_clock_$serial
+    incr serial
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $clock_buffer_master $name]
@@ -175,18 +182,53 @@ for {set round 0} {$round < 4} {incr round} {
       [$buffer findITerm A] connect $feed
     }
     [$buffer findITerm Y] connect $net
+    set before_offset 0.0
     foreach iterm $iterms {
+      set before_offset [expr {max($before_offset, abs([lindex [dict get $offsets [[$iterm getInst] getName]] 0]))}]
       $iterm disconnect
       $iterm connect $net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    dict set trials $name [list $net_name $iterms $before_offset]
     incr added
   }
   detailed_placement
   estimate_parasitics -placement
   set offsets [port_register_offsets $sides clk]
-  puts "cts: balancing round $round, $added buffers so far"
+
+  # a step that left its group no nearer the mean is taken back, since a buffer further up can arrive later
+  # than the leaf it replaces where the level above is far away
+  set reverted 0
+  dict for {name trial} $trials {
+    lassign $trial net_name iterms before_offset
+    set after_offset 0.0
+    foreach iterm $iterms {
+      set after_offset [expr {max($after_offset, abs([lindex [dict get $offsets [[$iterm getInst] getName]] 0]))}]
+    }
+    if {$after_offset < $before_offset} {
+      continue
+    }
+    set buffer [$block findInst $name]
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [$block findNet $net_name]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    foreach iterm $iterms {
+      dict set stuck $iterm 1
+    }
+    incr added -1
+    incr reverted
+  }
+  set trials {}
+  if {$reverted} {
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $sides clk]
+  }
+  puts "cts: balancing round $round, $added buffers kept, $reverted steps taken back"
 }
 file mkdir $build/reports
 set channel [open $build/reports/cts_port_registers.txt w]
