@@ -104,3 +104,7 @@ signoff: backend
 	$(MAKE) check-floorplan || status=1; \
 	bash scripts/four_state.sh || status=1; \
 	exit $$status
+
+# engineering changes: patched sources and their benches, and the revisions made on the routed base
+include eco/eco.mk
+include flow/eco_flow.mk

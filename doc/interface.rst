@@ -349,6 +349,37 @@ The slave answers with a two-cycle ERROR response (``ahb_hreadyout`` low and
 write to ID or STATUS, a size other than 32 bits, or an address that is not a
 multiple of 4. An erroring write changes nothing.
 
+Parity hold status (ECO B revision only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision with ECO B adds one bit to CTRL. In the base revision and in the
+revision with ECO A alone the bit reads as 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - CTRL (0x004)
+     - 2
+     - HOLD
+     - RW1C
+     - 0
+     - a payload parity mismatch has held the walker; set when a status
+       transfer with a nonzero parity count arrives, cleared by a write with
+       bit 2 = 1, unchanged by a write with bit 2 = 0
+
+A set in the same hclk cycle as the clearing write wins, and HOLD then reads
+as 1. ``hresetn`` clears HOLD, and ``rst_n`` leaves it as it is. HOLD stays
+set after the hold has ended, until software clears it. The hold itself ends
+only with a flush command or ``rst_n``, and a write of 0x5 to CTRL issues
+FLUSH and clears HOLD in one transfer. The hold and its outcomes are specified
+in the Jasmine-CSID specification, section Engineering changes.
+
 Outcomes where requests meet
 ----------------------------
 

@@ -762,3 +762,178 @@ for each 256x34 macro and 1.2 mW for each 64x28 macro. SLVT cells are at most
 The clk tree is built from the middle of the north edge and balanced over the
 whole core, so that port registers on the west and east edges arrive within
 30 ps of the mean. SRAM clock pins join the register tree.
+
+Engineering changes
+-------------------
+
+Two engineering changes are defined on the base revision. ECO A rounds the
+amplitude product of the lanes, and ECO B holds the walker on a payload parity
+mismatch. The revision with ECO B contains ECO A. Everything not stated in
+this section is as in the base revision.
+
+ECO A, rounding of the amplitude product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every lane the amplitude step of the lane arithmetic becomes
+
+   p = ⌊(PP_HI + PP_LO + 1024) / 2048⌋
+
+so p is AMP·RA/2048 rounded half up. With R = (PP_HI + PP_LO) mod 2048, a
+product with R of 1023 or less rounds down and one with R of 1024 or more
+rounds up, so a product exactly half an LSB above an integer (R = 1024) rounds
+up. The other steps of the lane arithmetic are unchanged.
+
+The rounded p always fits its 12 bits, and no saturation is needed. A
+coefficient word holds 0 or one of the AMP values, so AMP ≤ 2048, and RA is
+2048 or REF[r] ≤ 2048. The largest product is therefore
+AMP·RA = 2048·2048 = 2^22, for which p = ⌊(2^22 + 1024)/2048⌋ = 2048, well
+below 4095. The rounding never carries out of the result.
+
+The products of the two tables nearest half an LSB, and the largest, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - AMP
+     - RA
+     - R
+     - p truncated
+     - p rounded
+   * - 724 (a = 4)
+     - 304 (r = 4)
+     - 960
+     - 107
+     - 107
+   * - 1024 (a = 5)
+     - 181 (r = 1)
+     - 1024
+     - 90
+     - 91
+   * - 1448 (a = 6)
+     - 1722 (r = 14)
+     - 1040
+     - 1217
+     - 1218
+   * - 2048 (a = 7)
+     - 2048 (r = 15)
+     - 0
+     - 2048
+     - 2048
+
+No product of the tables has R between 960 and 1024 or between 1024 and 1040.
+
+The constant enters the stage that registers p as one carry-save row ahead
+of its adder: a full adder at bit 10, whose third input is the constant one,
+and half adders at bits 11 to 17, where ``amp_pp_hi``·64 and ``amp_pp_lo``
+overlap. The adder keeps two operands, the row adds one cell level to the
+stage, and every register of the lane (``amp_pp_lo``, ``amp_pp_hi``,
+``scaled_amplitude`` and the rest) keeps its name. No register is added.
+
+ECO B, parity hold
+~~~~~~~~~~~~~~~~~~
+
+A payload word that the walker reads with a parity mismatch (an event of the
+PARITY counter) sets the hold flag ``parity_hold`` of ``csid_walker`` at the
+next clk edge. While the flag is set:
+
+- the report being walked is dropped. It gets no coefficient slot, so none of
+  its vectors starts. Its outstanding reads and bank writes finish and its
+  payload slot is released, as for a report that a flush suppresses.
+- the walker takes no new job, as on an empty job queue. The part-1 parser
+  keeps accepting reports and sending their descriptors until the job queue
+  or the payload slots are full, and ``pl_tready`` then holds the input.
+- reports walked earlier keep their coefficient slots, and their vectors keep
+  leaving.
+
+The status transfer that carries the mismatch to the hclk domain also sets
+the sticky bit HOLD (CTRL bit 2), a few hclk cycles after the mismatch.
+
+The walker reads a part-2 beat, and checks both of its words, whenever the
+report decodes a bit of that beat, so a bad word in such a beat always holds
+the walker. It never reads a beat at or after beat ⌈E/64⌉, where E is the end
+of the last group the report decodes (G0 + G1 + G2 at level 0, G0 + G1 at
+level 1 and G0 at level 2), and a bad word there holds nothing. A bad word in a
+beat between the two may or may not be read, because the walker fetches up to
+four beats ahead. Reports that are not walked (malformed, level 3, framing
+error, suppressed by a flush) are never read. Once the flag is set the walker
+finishes at most the chunk of fields it is extracting and stops fetching, so
+PARITY rises by at least one for a held report, and a bad word beyond that
+point is neither read nor counted. Because INJECT makes
+the next part-2 beat written bad, an injected word that the walker reads
+holds the walker.
+
+The descriptor of a held report is neither withdrawn nor changed. It may leave
+before the mismatch or after it, and it carries the vector count N3·v with the
+malformed flag clear, although no vector of the report leaves. As for a
+framing error or a flush, the scheduler must take the vector count as the
+most the report can produce.
+
+The hold ends only when a flush command reaches the clk domain, or with
+``rst_n``. The flush acts as in the base revision: it suppresses every vector
+that has not started, of every report whose part-1 beat was accepted before
+the command arrived. The reports queued behind the held one therefore produce
+no vectors, and neither does any vector of an earlier report that has not yet
+started. The walker then takes the queued jobs, which are suppressed, and the
+first report whose part-1 beat is accepted after the command arrived is
+walked normally. Software that wants the remaining vectors of the earlier
+reports waits until VECTORS stops rising before it writes FLUSH. A write of
+0x5 to CTRL issues the flush and clears HOLD in one transfer.
+
+.. list-table:: HOLD, CTRL bit 2
+   :header-rows: 1
+
+   * - Event
+     - HOLD
+   * - ``hresetn``
+     - 0
+   * - status transfer with a nonzero parity count
+     - set to 1
+   * - write to CTRL with bit 2 = 1
+     - cleared, unless a transfer sets it in the same hclk cycle
+   * - write to CTRL with bit 2 = 0
+     - unchanged
+   * - ``rst_n``, the end of the hold
+     - unchanged
+
+HOLD is read in bit 2 of CTRL, beside the pending FLUSH and INJECT commands.
+A read in the cycle after the clearing write returns the cleared value.
+
+.. list-table:: Outcomes of ECO B where requests meet
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a transfer that sets HOLD and a clearing write in one hclk cycle
+     - the set wins and HOLD reads 1 afterwards, so no mismatch goes unseen
+   * - a clearing write before the transfer of a mismatch arrives
+     - HOLD is set again when the transfer arrives
+   * - a mismatch and the arrival of a flush in one clk cycle
+     - the mismatch wins and the walker stays held; the report being walked
+       is dropped by both, and HOLD is set again by the transfer, so software
+       writes FLUSH again
+   * - a mismatch after the arrival of a flush, from a read still under way
+       for a report that the flush suppressed
+     - the walker is held again, and HOLD is set again
+   * - ``rst_n`` alone and a held walker
+     - the flag is cleared with the rest of the clk domain and reports are
+       walked again once the profile copies have arrived, with no flush;
+       HOLD keeps its value until software clears it; a mismatch in the last
+       few cycles before ``rst_n`` may be lost with its status event, so HOLD
+       may stay clear for it
+   * - ``hresetn`` alone and a held walker
+     - HOLD returns to 0 and the flag stays set, so the walker stays held,
+       and nothing in the register file shows it, until a flush arrives;
+       software writes FLUSH after it has committed the profiles again; a
+       mismatch in the last few cycles before the release may or may not set
+       HOLD
+   * - an access to CTRL in the first cycle after ``hresetn``
+     - a read returns 0 in bit 2, and a clearing write is taken and changes
+       nothing
+   * - both resets and a held walker
+     - both the flag and HOLD are cleared
+
+ECO B adds two flops, ``parity_hold`` in the clk domain and ``hold_status``
+(HOLD) in the hclk domain, and no crossing. HOLD is set from the parity count
+that the status crossing already carries, and the hold ends on the flush that
+the command crossing already carries. The ID register is the same in all
+revisions.

@@ -1,0 +1,96 @@
+# engineering change revisions, each made on the routed database of the one before it
+ECO_THREADS ?= $(BACKEND_THREADS)
+ECO_A_START ?= $(B)/6_final.odb
+ECO_B_START ?= $(B)/eco_a/6_final.odb
+
+# sign-off reads the paths in design.json from the project's root, so a revision's copy names its patched sources
+define ECO_DESIGN_SCRIPT
+import json, sys
+path, folder = sys.argv[1:]
+copied = ("rtl/", "model/", "tb/", "tests/", "sim/")
+def moved(name):
+    return f"{folder}/{name}" if name.startswith(copied) else name
+design = json.load(open(path))
+design["files"] = [moved(name) for name in design["files"]]
+design["inc"] = [moved(name) for name in design.get("inc", [])]
+for key in ("files", "inc", "data"):
+    if key in design["bench"]:
+        design["bench"][key] = [moved(name) for name in design["bench"][key]]
+design["model"] = moved(design["model"])
+print(json.dumps(design, indent=2))
+endef
+export ECO_DESIGN_SCRIPT
+
+# the start database has no rule here on purpose, so that no stage of the base layout runs again under a revision
+# $(1) revision, $(2) its start database, $(3) its patches
+define eco_revision
+.PHONY: $(subst _,-,$(1)) $(subst _,-,$(1))-synth $(subst _,-,$(1))-change $(subst _,-,$(1))-route \
+  $(subst _,-,$(1))-finish $(subst _,-,$(1))-scan
+
+$(subst _,-,$(1)): $(B)/$(1)/reports/eco_change.txt $(B)/$(1)/reports/eco_timing.txt $(B)/$(1)/design.json
+$(subst _,-,$(1))-synth: $(B)/$(1)/synth.v
+$(subst _,-,$(1))-change: $(B)/$(1)/1_change.odb
+$(subst _,-,$(1))-route: $(B)/$(1)/5_eco.odb
+$(subst _,-,$(1))-finish: $(B)/$(1)/6_final.gds
+
+$(B)/$(1)/synth.inputs: $(SOURCES) $(3) flow/synth.tcl $(SETTINGS) FORCE
+	$$(stamp)
+
+# synthesis reads design.json and its sources from the patched copy, so it runs in that folder
+$(B)/$(1)/synth.v: $(B)/$(1)/synth.inputs
+	$$(MAKE) --no-print-directory -f eco/eco.mk B=$(B) $(subst _,-,$(1))-source > $(B)/logs/$(1)_source.log
+	$$(call run,$(1)_synth,env -C $(B)/$(1)/src BUILD_DIR=$(abspath $(B)/$(1)) DESIGN_JSON=design.json \
+	  yosys -c $(CURDIR)/flow/synth.tcl)
+	@cat $(B)/$(1)/synth_cells.txt
+
+$(B)/$(1)/design.json: $(B)/$(1)/synth.v
+	python3 -c "$$$$ECO_DESIGN_SCRIPT" $(B)/$(1)/src/design.json $(B)/$(1)/src > $$@
+
+$(B)/$(1)/change.inputs: $(B)/$(1)/synth.v $(2) eco/$(1)/registers.txt flow/eco_change.tcl \
+  $(SETTINGS) FORCE
+	$$(stamp)
+
+$(B)/$(1)/1_change.odb: $(B)/$(1)/change.inputs
+	$$(call run,$(1)_change,env STAGE=change ECO=$(1) ECO_START=$(2) ECO_REGISTERS=eco/$(1)/registers.txt \
+	  THREADS=$$(ECO_THREADS) openroad -exit -no_init flow/eco_change.tcl)
+	@sed 's/^/$(1) change: /' $(B)/$(1)/reports/change.txt
+
+$(B)/$(1)/route.inputs: $(B)/$(1)/1_change.odb flow/eco_change.tcl flow/timing.tcl $(SETTINGS) \
+  $(wildcard constraints/*.sdc) FORCE
+	$$(stamp)
+
+$(B)/$(1)/5_eco.odb: $(B)/$(1)/route.inputs
+	$$(call run,$(1)_route,env STAGE=route ECO=$(1) THREADS=$$(ECO_THREADS) \
+	  openroad -exit -no_init flow/eco_change.tcl)
+	@sed 's/^/$(1) route: /' $(B)/$(1)/reports/route.txt
+
+$(B)/$(1)/reports/eco_timing.txt: $(B)/$(1)/5_eco.odb flow/report.tcl flow/summary.tcl $(SETTINGS) \
+  $(wildcard constraints/*.sdc)
+	@echo "$(1) report: $(MODES) at $(CORNERS)"
+	@pids=""; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  BUILD_DIR=$(B)/$(1) STAGE=eco MODE=$$$$mode CORNER=$$$$corner THREADS=1 openroad -exit -no_init flow/report.tcl \
+	    > $(B)/logs/$(1)_report_$$$${mode}_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; done; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	if [ $$$$failed -ne 0 ]; then tail -20 $(B)/logs/$(1)_report_*.log; exit 1; fi
+	@tclsh flow/summary.tcl $(B)/$(1) eco > $$@
+	@cat $$@
+
+# finish.tcl draws its picture into runs/ under the folder it runs in, so it runs in the revision's folder
+$(B)/$(1)/6_final.gds: $(B)/$(1)/5_eco.odb flow/finish.tcl flow/picture.py $(SETTINGS)
+	@mkdir -p $(B)/$(1)/runs
+	$$(call run,$(1)_finish,env -C $(B)/$(1) BUILD_DIR=$(abspath $(B)/$(1)) THREADS=$$(ECO_THREADS) \
+	  openroad -exit -no_init $(CURDIR)/flow/finish.tcl)
+
+$(B)/$(1)/reports/eco_change.txt: $(B)/$(1)/6_final.gds flow/eco_change.tcl
+	$$(call run,$(1)_report,env STAGE=report ECO=$(1) THREADS=$$(ECO_THREADS) \
+	  openroad -exit -no_init flow/eco_change.tcl)
+	@cat $$@
+
+$(subst _,-,$(1))-scan: $(B)/$(1)/6_final.gds
+	scripts/scan_shift.sh $(B)/$(1)/6_final.odb $(B)/$(1)/scan_shift
+endef
+
+$(eval $(call eco_revision,eco_a,$(ECO_A_START),$(wildcard eco/eco_a/*.patch)))
+$(eval $(call eco_revision,eco_b,$(ECO_B_START),$(wildcard eco/eco_a/*.patch eco/eco_b/*.patch)))

@@ -1,0 +1,77 @@
+include = "signoff/jasmine_csid.limits.toml"
+design = "build/jasmine_csid/eco_b/design.json"
+
+[files]
+synth = "build/jasmine_csid/eco_b/synth.v"
+odb = "build/jasmine_csid/eco_b/6_final.odb"
+gds = "build/jasmine_csid/eco_b/6_final.gds"
+
+[frozen]
+start = "build/jasmine_csid/eco_a/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# 1% of the 108,990 cells of the rounding revision, taps and fill aside
+[[goal]]
+figure = "cells_moved"
+max = 1089
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jasmine_csid_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jasmine_csid_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every register for its scan twin and stitches sixteen chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave answers SEQ as NONSEQ and BUSY as IDLE, so only the upper bit of the transfer type is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer of csid_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the port bypasses its synchronizer and resets the clk domain directly, timed as a clk input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.prof_request", "u_cfg_cdc.cmd_request", "u_cfg_cdc.refresh", "u_status_cdc.status_request"]
+reason = "four-phase handshake requests, each held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.prof_request_synced", "u_cfg_cdc.cmd_request_synced", "u_status_cdc.status_request_synced"]
+reason = "handshake acknowledges, the synchronized request sent back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.prof_index", "u_cfg_cdc.prof_carried_valid", "u_cfg_cdc.prof_carried_fields", "u_cfg_cdc.cmd_carried", "status_counts"]
+reason = "handshake data, held stable while the request is high and taken on the synchronized request"
+
+[power]
+sources.VDD = [["M9", 7.080, 15.000], ["M9", 17.080, 15.000], ["M9", 7.080, 55.000], ["M9", 17.080, 55.000], ["M9", 7.080, 95.000], ["M9", 17.080, 95.000], ["M9", 47.080, 15.000], ["M9", 57.080, 15.000], ["M9", 47.080, 55.000], ["M9", 57.080, 55.000], ["M9", 47.080, 95.000], ["M9", 57.080, 95.000], ["M9", 87.080, 15.000], ["M9", 97.080, 15.000], ["M9", 87.080, 55.000], ["M9", 97.080, 55.000], ["M9", 87.080, 95.000], ["M9", 97.080, 95.000], ["M9", 127.080, 15.000], ["M9", 137.080, 15.000], ["M9", 127.080, 55.000], ["M9", 137.080, 55.000], ["M9", 127.080, 95.000], ["M9", 137.080, 95.000], ["M9", 167.080, 15.000], ["M9", 177.080, 15.000], ["M9", 167.080, 55.000], ["M9", 177.080, 55.000], ["M9", 167.080, 95.000], ["M9", 177.080, 95.000], ["M9", 207.080, 15.000], ["M9", 217.080, 15.000], ["M9", 207.080, 55.000], ["M9", 217.080, 55.000], ["M9", 207.080, 95.000], ["M9", 217.080, 95.000], ["M9", 247.080, 15.000], ["M9", 257.080, 15.000], ["M9", 247.080, 55.000], ["M9", 257.080, 55.000], ["M9", 247.080, 95.000], ["M9", 257.080, 95.000]]
+sources.VSS = [["M9", 22.080, 35.000], ["M9", 32.080, 35.000], ["M9", 22.080, 75.000], ["M9", 32.080, 75.000], ["M9", 22.080, 115.000], ["M9", 32.080, 115.000], ["M9", 62.080, 35.000], ["M9", 72.080, 35.000], ["M9", 62.080, 75.000], ["M9", 72.080, 75.000], ["M9", 62.080, 115.000], ["M9", 72.080, 115.000], ["M9", 102.080, 35.000], ["M9", 112.080, 35.000], ["M9", 102.080, 75.000], ["M9", 112.080, 75.000], ["M9", 102.080, 115.000], ["M9", 112.080, 115.000], ["M9", 142.080, 35.000], ["M9", 152.080, 35.000], ["M9", 142.080, 75.000], ["M9", 152.080, 75.000], ["M9", 142.080, 115.000], ["M9", 152.080, 115.000], ["M9", 182.080, 35.000], ["M9", 192.080, 35.000], ["M9", 182.080, 75.000], ["M9", 192.080, 75.000], ["M9", 182.080, 115.000], ["M9", 192.080, 115.000], ["M9", 222.080, 35.000], ["M9", 232.080, 35.000], ["M9", 222.080, 75.000], ["M9", 232.080, 75.000], ["M9", 222.080, 115.000], ["M9", 232.080, 115.000]]
