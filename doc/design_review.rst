@@ -182,3 +182,95 @@ Second review
        crosses, clearing only what was sent; two bad words in one read
        count as two
      - ``parity``: consecutive bad words
+
+Review of the engineering changes
+---------------------------------
+
+The engineering-change section of the specification and the ECO B register
+rules were reviewed once, against the requirements and the specification,
+by working cases at limits, errors and mode changes. ECO A was found sound:
+the row gives ⌊(PP_HI + PP_LO + 1024)/2048⌋ for every product of the two
+tables, ties round up and the largest product (2^22) gives 2048 with no
+carry out. The ECO B findings below are not yet fixed in the patches; each
+names the fix that the next ECO B patch must carry and the run that must
+show it. E9 is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A held report with bad words in part-2 beats 0 and 1 raises two
+       parity events one clk cycle apart, which cross in two status
+       transfers about 12 ns apart. Software that writes 0x5 between them
+       reads HOLD = 1 again although the flush has freed the walker, and the
+       second flush it then writes drops the vectors of good reports.
+     - high
+     - open: set HOLD from a one-bit "hold started" field of the status
+       transfer, not from the parity count, and add a read-only bit that
+       follows ``parity_hold``
+     - a new run, two bad words with the release write between the two
+       transfers
+   * - E2
+     - ``rst_n`` alone while held clears the flag and the walker runs, but
+       HOLD stays 1; a driver that answers HOLD with 0x5 flushes a running
+       walker.
+     - medium
+     - open: clear HOLD on the refresh request that every ``rst_n`` sends
+     - ``hold_rst_n``, extended to read HOLD after the reset
+   * - E3
+     - ``hresetn`` alone hides a hold, so software must flush after every
+       ``hresetn``; in the order that the specification gives, reports
+       accepted between a commit and that flush lose their vectors.
+     - medium
+     - open: send the flag's level again after each profile arrival
+     - ``hold_hresetn``, with reports accepted after the commits
+   * - E4
+     - A report that the releasing flush has already dropped can still read
+       a bad word late and hold the walker again.
+     - medium
+     - open: only a report that is not suppressed sets the flag
+     - a new run, a flush during the held report's last reads
+   * - E5
+     - Held while ``vec_tready`` is low, VECTORS stops rising because of
+       backpressure, and the release flush then drops the unsent vectors of
+       earlier good reports.
+     - medium
+     - open: a flush that ends a hold drops only the held and queued
+       reports
+     - ``hold_stall``, counting the earlier reports' vectors
+   * - E6
+     - After the flag is set the walker still reads up to three cycles of
+       words, so a bad word beyond the hold point can still be counted.
+     - low
+     - open: the specification's wording
+     - –
+   * - E7
+     - CTRL mixes write-one commands with the write-one-to-clear HOLD bit,
+       so a read-modify-write that sets INJECT clears HOLD without a flush.
+     - low
+     - open: HOLD read-only in STATUS, CTRL bit 2 a clear that reads 0
+     - ``ahb``
+   * - E8
+     - The ID register is the same in all three revisions, so software
+       cannot tell whether a hold can happen.
+     - low
+     - open: a revision code in ID bits 15:8
+     - ``ahb``
+   * - E9
+     - Sizes and margins placed the rounding full adder at bit 11, where
+       half an LSB of p is bit 10; built so, p would be one too high.
+     - low
+     - fixed: the specification names bit 10
+     - ``round_tie``, ``round_below``
+   * - E10
+     - The specification gives no bound on when HOLD sets after a
+       mismatch, so a testbench cannot check it.
+     - low
+     - open: state the bound (about 13 hclk cycles)
+     - ``hold_first``

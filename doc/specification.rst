@@ -722,7 +722,7 @@ for the queue's input logic.
 
 The stage that registers p adds the two partial products of the amplitude
 product. The rounding change expected later inserts one row ahead of that
-adder, a full adder at bit 11 and half adders above it, which costs one
+adder, a full adder at bit 10 and half adders above it, which costs one
 full-adder delay (about 40 to 60 ps at SS) and some re-placement. That stage
 therefore keeps 100 ps of setup slack at SS in the base revision.
 
