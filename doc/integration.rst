@@ -62,14 +62,23 @@ Timing at the boundary
      - ``BUFx4_ASAP7_75t_R``, 4 fF
 
 Times count from the mean clock arrival at the block's registers, and the
-port registers on each edge arrive within 30 ps of that mean.
+port registers on each edge arrive within 30 ps of that mean. The flow
+balances them after the tree is built; the signed-off base reads at most
+19.7 ps at SS (west −7.7 to +14.8 ps, east −5.2 to +18.1 ps).
 
 Power
 -----
 
 The block's M9 straps are fed by the SoC's bumps at a 40 um pitch for each
-rail. The static IR drop inside the block is held to 3% of the supply on each
-rail, so the levels above must budget their own drop on top of it.
+rail, each rail's bumps on a 40 um lattice from the die's south-west corner
+(supply rows at y = 15, 55 and 95 um, ground rows at 35, 75 and 115 um). The
+static IR drop inside the block is held to 3% of the supply on each rail;
+the signed-off base uses 2.12% on VDD and 2.96% on VSS with workload
+activity at TT, so the levels above must budget their own drop on top of
+that. The worst points are the two ends of the beam-bank column, and a
+ground bump row nearer the south edge would lower the VSS figure. The
+power and drop figures rest on the SRAMs' typical-only views and are
+estimates.
 
 Test
 ----

@@ -108,3 +108,30 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0
      - 14,598
      - release_pass.rst
+   * - first-pass trial with new layer adjustments (same placement)
+     - detailed route, first pass
+     - –
+     - –
+     - –
+     - 0
+     - 28,599 markers after the first pass (35,466 before)
+     - 14,598
+     - closure.rst
+   * - closing run (commit 9f4fa9d, flow of c233cf6, restarted at the tree)
+     - sign-off
+     - +18.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 14,836
+     - closure.rst
+   * - same database, pending list emptied (commit 276aa45)
+     - sign-off
+     - +18.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 14,836
+     - closure.rst
