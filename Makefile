@@ -94,16 +94,21 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 
-# whole sign-off from a clean checkout: the layout, the command with its figures recorded, then the own checks on
-# the final database; the own checks run whatever the command's verdict, and the target fails if either failed
-.PHONY: signoff
-signoff: backend
+# sign-off of the base: the command with its figures recorded, then the own checks on the final database; the own
+# checks run whatever the command's verdict, and the target fails if either failed
+.PHONY: signoff signoff-base
+signoff-base: backend
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	flock $(B)/signoff.lock signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) check-scan check-targets CHECK_DB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	bash scripts/four_state.sh || status=1; \
+	flock $(B)/four_state.lock bash scripts/four_state.sh || status=1; \
 	exit $$status
+
+# release: the base, then ECO A on it and ECO B on ECO A, each with its views, sign-off and own checks; a revision's
+# sign-off runs beside the next revision's layout, and every target runs even when another has failed
+signoff: backend
+	$(MAKE) -k -j 2 signoff-base eco-a-signoff eco-b-signoff
 
 # engineering changes: patched sources and their benches, and the revisions made on the routed base
 include eco/eco.mk

@@ -40,8 +40,8 @@ proc route_changed {folder name} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set log $folder/reports/${name}_$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $folder/reports/${name}_drc.rpt -drc_report_iter_step 10 \
-        -verbose 1}} message]} {
+    if {![catch {tee -file $log [list detailed_route -output_drc $folder/reports/${name}_drc.rpt \
+        -drc_report_iter_step 10 -verbose 1]} message]} {
       return [detailed_route_num_drvs]
     }
     set channel [open $log]
@@ -64,6 +64,81 @@ proc route_changed {folder name} {
   error "eco: detailed routing stopped on DRT-1231 three times"
 }
 
+# The router sweeps the whole die however small the change, at about the cost of a full route. Every routed net
+# that the change left alone therefore becomes a special net for the route, with its wires copied as special
+# wires, so the router works on the changed nets only and keeps off the rest. The stored pin access of the start
+# database is cleared first: the router writes it again for every instance, and stale entries stop it there.
+proc hold_routes {} {
+  set block [ord::get_db_block]
+  set indices {}
+  foreach inst [$block getInsts] {
+    dict set indices [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach index [dict keys $indices] {
+        if {$index >= 0} {
+          $master clearPinAccess $index
+        }
+      }
+    }
+  }
+
+  set held {}
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    $wire detach
+    lappend held $net $swire $wire
+  }
+  puts "eco: [expr {[llength $held] / 3}] routed nets held for the detailed route"
+  return $held
+}
+
+# the router takes the wires of every net it reads, special nets' too, so the held wires are detached during the
+# route and given back after it
+proc release_routes {held} {
+  set names {}
+  foreach {net swire wire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    dict set names [$net getName] 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $names [$net getName]]} {
+      dict set ::routed_nets [$net getName] 1
+    }
+  }
+}
+
 proc extract {file} {
   global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -75,11 +150,14 @@ proc extract {file} {
 
 # route stage
 if {$stage eq "route"} {
+  set ::routed_nets {}
   read_timing_views
   read_db $folder/1_change.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  set held [hold_routes]
   set violations [route_changed $folder route]
+  release_routes $held
   define_process_corner -ext_model_index 0 X
   extract $folder/5_route.spef
 
@@ -186,7 +264,9 @@ if {$stage eq "route"} {
       }
     }
     global_route -end_incremental -congestion_report_file $folder/reports/congestion_repair.rpt
+    set held [hold_routes]
     set violations [route_changed $folder repair_route]
+    release_routes $held
     extract $folder/5_eco.spef
     set after [list [worst_slack $endpoints max] [worst_slack $endpoints min]]
   } else {
@@ -202,6 +282,7 @@ if {$stage eq "route"} {
   puts $figures [format "after_hold_wns_ps %.1f" [lindex $after 1]]
   puts $figures "repair_cells $repair_cells"
   puts $figures "violations $violations"
+  puts $figures "nets_routed [dict size $::routed_nets]"
   close $figures
   exit
 }
@@ -248,19 +329,14 @@ if {$stage eq "report"} {
       dict incr figures cells_removed
     }
   }
-  set wires {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set wires [$net getName] [list [$wire length] [$wire count]]
+  # nets that the detailed routes of the revision wired; every other net keeps its wires
+  set channel [open $folder/reports/route.txt]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "nets_routed"} {
+      dict set figures nets_rerouted [lindex $line 1]
     }
   }
-  foreach name [lsort -unique [concat [dict keys $wires] [dict keys [dict get $start wire]]]] {
-    if {![dict exists $wires $name] || ![dict exists $start wire $name] ||
-        [dict get $wires $name] ne [dict get $start wire $name]} {
-      dict incr figures nets_rerouted
-    }
-  }
+  close $channel
 
   set limits [dict create cells_added $max_cells cells_moved [expr {$start_cells / 100}] clock_cells_added 0]
   set lines [list "start_cells $start_cells"]
@@ -290,6 +366,7 @@ if {$stage eq "report"} {
 # changed and new registers
 set changed {}
 set added {}
+set ports {}
 set channel [open $::env(ECO_REGISTERS)]
 foreach line [split [read $channel] \n] {
   if {[string trim $line] eq ""} {
@@ -299,7 +376,8 @@ foreach line [split [read $channel] \n] {
   switch -- $kind {
     changed {lappend changed $name}
     new {lappend added $name}
-    default {error "eco: '$line' in $::env(ECO_REGISTERS) is neither changed nor new"}
+    port {lappend ports $name}
+    default {error "eco: '$line' in $::env(ECO_REGISTERS) is neither changed, new nor port"}
   }
 }
 close $channel
@@ -318,12 +396,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
     puts $listing [list cell [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]]
     incr start_cells
-  }
-}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    puts $listing [list wire [$net getName] [list [$wire length] [$wire count]]]
   }
 }
 close $listing
@@ -600,181 +672,193 @@ foreach name $added {
   connect [$inst findITerm QN] [new_net]
 }
 
-# fan-in cones of the changed and new registers
+# a recipe of the revision's own makes the parts of the change that copying the resynthesized cones would
+# rebuild at a larger size; it names in copied_changed and copied_added the registers whose cones are still
+# copied, and leaves its rewired registers in rewired
+set recipe [expr {[info exists ::env(ECO_RECIPE)] ? $::env(ECO_RECIPE) : ""}]
+set copied_changed $changed
+set copied_added $added
+set rewired {}
 set cone_order {}
-foreach name [concat $changed $added] {
-  if {![info exists netlist_master($name)]} {
-    error "eco: register $name is not in the patched netlist"
-  }
-  cone [netlist_pin $name D]
+if {$recipe ne ""} {
+  source $recipe
 }
-puts "eco: [llength $cone_order] cells in the fan-in cones of [llength $changed] changed and [llength $added] new registers"
+if {[llength $copied_changed] || [llength $copied_added]} {
+  # fan-in cones of the changed and new registers
+  set cone_order {}
+  foreach name [concat $copied_changed $copied_added] {
+    if {![info exists netlist_master($name)]} {
+      error "eco: register $name is not in the patched netlist"
+    }
+    cone [netlist_pin $name D]
+  }
+  puts "eco: [llength $cone_order] cells in the fan-in cones of [llength $changed] changed and [llength $added] new registers"
 
-# whatever reads a new register must lie in the listed cones, since nothing else of the database is rewired
-if {[llength $added]} {
-  set listed [concat $changed $added]
-  foreach cell $cone_order {
-    set in_cone($cell) 1
-  }
-  foreach name $added {
-    foreach {pin net} $netlist_pins($name) {
-      if {[info exists netlist_driver($net)] && [lindex $netlist_driver($net) 0] eq $name} {
-        set output($net) $name
-      }
+  # whatever reads a new register must lie in the listed cones, since nothing else of the database is rewired
+  if {[llength $copied_added] && $recipe eq ""} {
+    set listed [concat $changed $added]
+    foreach cell $cone_order {
+      set in_cone($cell) 1
     }
-  }
-  foreach cell [array names netlist_master] {
-    foreach {pin net} [netlist_inputs $cell] {
-      if {[info exists output($net)] && ![info exists in_cone($cell)] && ($cell ni $listed || $pin ne "D")} {
-        error "eco: $cell reads new register $output($net) outside the listed cones; list the registers it feeds"
-      }
-    }
-  }
-}
-
-# cone boundary by name
-proc mapped_net {net} {
-  global mapped netlist_driver block
-  if {[info exists mapped($net)]} {
-    return $mapped($net)
-  }
-  if {$net in {1'h0 1'h1}} {
-    error "eco: a constant reaches the cone at $net, which this script does not tie"
-  }
-  lassign $netlist_driver($net) cell pin
-  if {$cell eq "port"} {
-    set bterm [$block findBTerm $pin]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      error "eco: no port $pin in the database"
-    }
-    set mapped($net) [$bterm getNet]
-  } else {
-    set inst [$block findInst [db_name $cell]]
-    if {$inst eq "NULL"} {
-      error "eco: $cell bounds a cone but is not in the database; a new register must be listed as new"
-    }
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} {
-      connect $iterm [new_net]
-    }
-    set mapped($net) [$iterm getNet]
-  }
-  return $mapped($net)
-}
-
-# cone copy
-set cell_index 0
-foreach cell $cone_order {
-  set master_name $netlist_master($cell)
-  set inputs {}
-  foreach {pin net} [netlist_inputs $cell] {
-    lappend inputs $pin [mapped_net $net]
-  }
-  set outputs {}
-  foreach {pin net} $netlist_pins($cell) {
-    if {![dict exists $inputs $pin]} {
-      lappend outputs $pin $net
-    }
-  }
-  if {[is_buffer $master_name]} {
-    set mapped([dict get $outputs Y]) [dict get $inputs A]
-    continue
-  }
-  if {[string match TIE* $master_name]} {
-    error "eco: tie cell $cell in a cone, which this script does not copy"
-  }
-  set inst [matching_gate $master_name $inputs]
-  if {$inst ne ""} {
-    dict set reused [$inst getName] $cell
-  } else {
-    while {[$block findInst ${revision}_$cell_index] ne "NULL"} {
-      incr cell_index
-    }
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] ${revision}_$cell_index]
-    dict set created [$inst getName] $inst
-    dict for {pin net} $inputs {
-      connect [$inst findITerm $pin] $net
-    }
-  }
-  foreach {pin net} $outputs {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} {
-      connect $iterm [new_net]
-    }
-    set mapped($net) [$iterm getNet]
-  }
-}
-
-# a net that nothing reads any more goes; the gates that drove only it are disconnected and kept aside, so that
-# new gates of the same function can take their place
-proc sweep {net} {
-  global dead touched
-  if {[llength [$net getBTerms]] || [$net isSpecial]} {
-    return
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    set driver $iterm
-  }
-  if {$driver eq ""} {
-    odb::dbNet_destroy $net
-    return
-  }
-  set inst [$driver getInst]
-  if {[is_state [$inst getMaster]]} {
-    return
-  }
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    set other [$iterm getNet]
-    if {$other eq "NULL" || [$other isSpecial]} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach reader [$other getITerms] {
-        if {[$reader isInputSignal]} {
-          return
+    foreach name $added {
+      foreach {pin net} $netlist_pins($name) {
+        if {[info exists netlist_driver($net)] && [lindex $netlist_driver($net) 0] eq $name} {
+          set output($net) $name
         }
       }
-      lappend outputs $other
-    } else {
-      lappend inputs $other
-      dict set touched [$other getName] 1
-      $iterm disconnect
+    }
+    foreach cell [array names netlist_master] {
+      foreach {pin net} [netlist_inputs $cell] {
+        if {[info exists output($net)] && ![info exists in_cone($cell)] && ($cell ni $listed || $pin ne "D")} {
+          error "eco: $cell reads new register $output($net) outside the listed cones; list the registers it feeds"
+        }
+      }
     }
   }
-  dict set dead [$inst getName] $inst
-  foreach output $outputs {
-    odb::dbNet_destroy $output
-  }
-  foreach input [lsort -unique $inputs] {
-    sweep $input
-  }
-}
 
-# rewire ahead of repair buffers
-set rewired {}
-foreach name $changed {
-  set inst [$block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "eco: changed register $name is not in the start database"
+  # cone boundary by name
+  proc mapped_net {net} {
+    global mapped netlist_driver block
+    if {[info exists mapped($net)]} {
+      return $mapped($net)
+    }
+    if {$net in {1'h0 1'h1}} {
+      error "eco: a constant reaches the cone at $net, which this script does not tie"
+    }
+    lassign $netlist_driver($net) cell pin
+    if {$cell eq "port"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco: no port $pin in the database"
+      }
+      set mapped($net) [$bterm getNet]
+    } else {
+      set inst [$block findInst [db_name $cell]]
+      if {$inst eq "NULL"} {
+        error "eco: $cell bounds a cone but is not in the database; a new register must be listed as new"
+      }
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        connect $iterm [new_net]
+      }
+      set mapped($net) [$iterm getNet]
+    }
+    return $mapped($net)
   }
-  set target [mapped_net [netlist_pin $name D]]
-  set head [chain_head [$inst findITerm D]]
-  set old [$head getNet]
-  if {[root_of $old] eq [root_of $target]} {
-    continue
+
+  # cone copy
+  set cell_index 0
+  foreach cell $cone_order {
+    set master_name $netlist_master($cell)
+    set inputs {}
+    foreach {pin net} [netlist_inputs $cell] {
+      lappend inputs $pin [mapped_net $net]
+    }
+    set outputs {}
+    foreach {pin net} $netlist_pins($cell) {
+      if {![dict exists $inputs $pin]} {
+        lappend outputs $pin $net
+      }
+    }
+    if {[is_buffer $master_name]} {
+      set mapped([dict get $outputs Y]) [dict get $inputs A]
+      continue
+    }
+    if {[string match TIE* $master_name]} {
+      error "eco: tie cell $cell in a cone, which this script does not copy"
+    }
+    set inst [matching_gate $master_name $inputs]
+    if {$inst ne ""} {
+      dict set reused [$inst getName] $cell
+    } else {
+      while {[$block findInst ${revision}_$cell_index] ne "NULL"} {
+        incr cell_index
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] ${revision}_$cell_index]
+      dict set created [$inst getName] $inst
+      dict for {pin net} $inputs {
+        connect [$inst findITerm $pin] $net
+      }
+    }
+    foreach {pin net} $outputs {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        connect $iterm [new_net]
+      }
+      set mapped($net) [$iterm getNet]
+    }
   }
-  connect $head $target
-  lappend rewired $name
-  sweep $old
-}
-foreach name $added {
-  connect [[$block findInst [db_name $name]] findITerm D] [mapped_net [netlist_pin $name D]]
+
+  # a net that nothing reads any more goes; the gates that drove only it are disconnected and kept aside, so that
+  # new gates of the same function can take their place
+  proc sweep {net} {
+    global dead touched
+    if {[llength [$net getBTerms]] || [$net isSpecial]} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver $iterm
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {[is_state [$inst getMaster]]} {
+      return
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach reader [$other getITerms] {
+          if {[$reader isInputSignal]} {
+            return
+          }
+        }
+        lappend outputs $other
+      } else {
+        lappend inputs $other
+        dict set touched [$other getName] 1
+        $iterm disconnect
+      }
+    }
+    dict set dead [$inst getName] $inst
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+    foreach input [lsort -unique $inputs] {
+      sweep $input
+    }
+  }
+
+  # rewire ahead of repair buffers
+  foreach name $copied_changed {
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+      error "eco: changed register $name is not in the start database"
+    }
+    set target [mapped_net [netlist_pin $name D]]
+    set head [chain_head [$inst findITerm D]]
+    set old [$head getNet]
+    if {[root_of $old] eq [root_of $target]} {
+      continue
+    }
+    connect $head $target
+    lappend rewired $name
+    sweep $old
+  }
+  foreach name $copied_added {
+    connect [[$block findInst [db_name $name]] findITerm D] [mapped_net [netlist_pin $name D]]
+  }
 }
 
 # initial places
@@ -1007,10 +1091,17 @@ foreach name [concat $changed $added] {
     lappend differing $name
   }
 }
-if {[llength $differing]} {
-  error "eco: [llength $differing] registers take another function than in the netlist: [lrange $differing 0 9]"
+foreach name $ports {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [database_value [$bterm getNet]] != [netlist_value $name]} {
+    lappend differing $name
+  }
 }
-puts "eco: [llength $changed] changed and [llength $added] new registers agree with the netlist over $width random values"
+if {[llength $differing]} {
+  error "eco: [llength $differing] registers or ports take another function than in the netlist: [lrange $differing 0 9]"
+}
+puts "eco: [llength $changed] changed and [llength $added] new registers and [llength $ports] ports agree with the\
+  netlist over $width random values"
 
 # new registers join the nearest leaf of their clock's tree and go into the scan chain in front of the
 # nearest scan flop on that leaf, so that no register of another clock sits between them

@@ -46,12 +46,13 @@ $(B)/$(1)/synth.v: $(B)/$(1)/synth.inputs
 $(B)/$(1)/design.json: $(B)/$(1)/synth.v
 	python3 -c "$$$$ECO_DESIGN_SCRIPT" $(B)/$(1)/src/design.json $(B)/$(1)/src > $$@
 
-$(B)/$(1)/change.inputs: $(B)/$(1)/synth.v $(2) eco/$(1)/registers.txt flow/eco_change.tcl \
-  $(SETTINGS) FORCE
+$(B)/$(1)/change.inputs: $(B)/$(1)/synth.v $(2) eco/$(1)/registers.txt $(wildcard eco/$(1)/change.tcl) \
+  flow/eco_change.tcl $(SETTINGS) FORCE
 	$$(stamp)
 
 $(B)/$(1)/1_change.odb: $(B)/$(1)/change.inputs
 	$$(call run,$(1)_change,env STAGE=change ECO=$(1) ECO_START=$(2) ECO_REGISTERS=eco/$(1)/registers.txt \
+	  ECO_RECIPE=$(wildcard eco/$(1)/change.tcl) \
 	  THREADS=$$(ECO_THREADS) openroad -exit -no_init flow/eco_change.tcl)
 	@sed 's/^/$(1) change: /' $(B)/$(1)/reports/change.txt
 
@@ -90,6 +91,32 @@ $(B)/$(1)/reports/eco_change.txt: $(B)/$(1)/6_final.gds flow/eco_change.tcl
 
 $(subst _,-,$(1))-scan: $(B)/$(1)/6_final.gds
 	scripts/scan_shift.sh $(B)/$(1)/6_final.odb $(B)/$(1)/scan_shift
+
+# hand-off views, one session a corner
+.PHONY: $(subst _,-,$(1))-views $(subst _,-,$(1))-checks $(subst _,-,$(1))-signoff
+$(subst _,-,$(1))-views: $(foreach corner,$(CORNERS),$(B)/$(1)/views/$(DESIGN)_$(corner).lib)
+
+$(B)/$(1)/views/$(DESIGN)_%.lib: $(B)/$(1)/6_final.gds flow/views.tcl $(wildcard constraints/*.sdc)
+	$$(call run,$(1)_views_$$*,env BUILD_DIR=$(B)/$(1) CORNER=$$* THREADS=$$(ECO_THREADS) \
+	  openroad -exit -no_init flow/views.tcl)
+
+# own checks on the revision's database
+$(subst _,-,$(1))-checks: $(B)/$(1)/6_final.gds
+	@status=0; \
+	scripts/scan_shift.sh $(B)/$(1)/6_final.odb $(B)/$(1)/scan_shift || status=1; \
+	DESIGN_DB=$(B)/$(1)/6_final.odb FLOORPLAN_DB=$(B)/2_floorplan.odb SYNTH_REPORT=$(B)/$(1)/synth_cells.txt \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_targets.tcl || status=1; \
+	FLOORPLAN_DB=$(B)/2_floorplan.odb PLACED_DB=$(B)/$(1)/6_final.odb \
+	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	flock $(B)/four_state.lock bash scripts/four_state.sh $(abspath $(B)/$(1)/src/rtl) || status=1; \
+	exit $$$$status
+
+# the revision's sign-off, recorded; the lock keeps two records from being written at once
+$(subst _,-,$(1))-signoff: $(subst _,-,$(1)) $(subst _,-,$(1))-views
+	@status=0; \
+	flock $(B)/signoff.lock signoff run signoff/$(DESIGN)_$(1).toml --record || status=1; \
+	$$(MAKE) --no-print-directory $(subst _,-,$(1))-checks || status=1; \
+	exit $$$$status
 endef
 
 $(eval $(call eco_revision,eco_a,$(ECO_A_START),$(wildcard eco/eco_a/*.patch)))

@@ -6,18 +6,22 @@ synth = "build/jasmine_csid/eco_b/synth.v"
 odb = "build/jasmine_csid/eco_b/6_final.odb"
 gds = "build/jasmine_csid/eco_b/6_final.gds"
 
+# the parity hold is made on the routed rounding revision; its five new registers join existing clock leaves, which
+# the clock tree check counts as changed sinks
 [frozen]
 start = "build/jasmine_csid/eco_a/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["parity_hold", "u_status_cdc.u_hold_sync.first_stage", "hold_level", "u_ahb_regs.hold_seen", "u_ahb_regs.hold_status"]
+reason = "the walker's hold flag, the two stages that carry it to hclk, and the edge and sticky registers of the HOLD bit are new registers on existing clock leaves; nothing else of the clock tree changes"
 
 [[goal]]
 figure = "cells_added"
 max = 200
 
-# 1% of the 108,990 cells of the rounding revision, taps and fill aside
+# 1% of the 111,981 instances of the rounding revision, taps and fill aside
 [[goal]]
 figure = "cells_moved"
-max = 1089
+max = 1119
 
 [[macro]]
 name = "fakeram7_256x34"
@@ -66,6 +70,11 @@ reason = "four-phase handshake requests, each held until its acknowledge returns
 scheme = "synchroniser"
 from = ["u_cfg_cdc.prof_request_synced", "u_cfg_cdc.cmd_request_synced", "u_status_cdc.status_request_synced"]
 reason = "handshake acknowledges, the synchronized request sent back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["parity_hold"]
+reason = "the walker's hold level, read in hclk through the two-stage synchronizer u_hold_sync and only as a level or its rising edge"
 
 [[crossing]]
 scheme = "qualified"

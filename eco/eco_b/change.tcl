@@ -1,0 +1,169 @@
+# ECO B by hand where the change meets the walker's existing logic
+# The new registers' cones are copied from the patched netlist. The walker's job request is gated at the readers
+# that lead to walker registers, the hold is ORed into the D input of flushed, and the two status bits are ORed
+# into their read data bits, so none of the walker's or the read multiplexer's existing logic is resynthesized.
+
+proc register_output {name} {
+  global block
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name in the database"
+  }
+  return [[$inst findITerm QN] getNet]
+}
+
+set gate_index 0
+proc gate {function inputs} {
+  global block db revision created gate_index
+  while {[$block findInst ${revision}_$gate_index] ne "NULL"} {
+    incr gate_index
+  }
+  set inst [odb::dbInst_create $block [$db findMaster ${function}_ASAP7_75t_L] ${revision}_$gate_index]
+  dict set created [$inst getName] $inst
+  foreach pin {A B C D E} net $inputs {
+    if {$net ne ""} {
+      connect [$inst findITerm $pin] $net
+    }
+  }
+  set output [new_net]
+  connect [$inst findITerm Y] $output
+  return $output
+}
+
+# registers that a net reaches through logic, by name
+proc reached {net} {
+  global reach_seen
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_state [$inst getMaster]]} {
+      if {[[$iterm getMTerm] getName] ne "SI"} {
+        lappend names [plain_name [$inst getName]]
+      }
+      continue
+    }
+    if {[info exists reach_seen($inst)]} {
+      continue
+    }
+    set reach_seen($inst) 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend names {*}[reached [$output getNet]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names port:[$bterm getName]
+  }
+  return [lsort -unique $names]
+}
+
+proc walker_register {name} {
+  regexp {^(u_walker\.|job_pop$)} $name
+}
+
+set hold_name [lindex $added [lsearch -glob $added *parity_hold]]
+set hold_inverted [register_output $hold_name]
+set hold [gate INVx1 [list $hold_inverted]]
+
+# job request, gated for the walker's readers only; a reader whose logic also leads elsewhere stops the script
+set job_inverted [register_output job_valid]
+set job ""
+set job_inverter ""
+foreach iterm [$job_inverted getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [is_inverter [[$inst getMaster] getName]]} {
+    set job [[$inst findITerm Y] getNet]
+    set job_inverter $inst
+    break
+  }
+}
+if {$job eq ""} {
+  set job [gate INVx1 [list $job_inverted]]
+}
+set walker_readers {}
+foreach {net polarity} [list $job 1 $job_inverted 0] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || $inst eq $job_inverter ||
+        [dict exists $created [$inst getName]]} {
+      continue
+    }
+    if {[is_state [$inst getMaster]]} {
+      set names [list [plain_name [$inst getName]]]
+    } else {
+      array unset reach_seen
+      set names [reached [[$inst getFirstOutput] getNet]]
+    }
+    set walker 0
+    foreach name $names {
+      incr walker [walker_register $name]
+    }
+    if {$walker == 0} {
+      continue
+    }
+    if {$walker != [llength $names]} {
+      error "eco: [$inst getName] reads job_valid for the walker and for [lsearch -inline -all -not -regexp $names\
+        {^(u_walker\.|job_pop$)}]"
+    }
+    lappend walker_readers $iterm $polarity
+    foreach name $names {
+      if {$name ni $changed} {
+        lappend changed $name
+      }
+      if {$name ni $rewired} {
+        lappend rewired $name
+      }
+    }
+  }
+}
+set gated_job ""
+set gated_job_inverted ""
+foreach {iterm polarity} $walker_readers {
+  if {$polarity} {
+    if {$gated_job eq ""} {
+      set gated_job [gate AND2x2 [list $job $hold_inverted]]
+    }
+    connect $iterm $gated_job
+  } else {
+    if {$gated_job_inverted eq ""} {
+      set gated_job_inverted [gate OR2x2 [list $job_inverted $hold]]
+    }
+    connect $iterm $gated_job_inverted
+  }
+}
+puts "eco: [expr {[llength $walker_readers] / 2}] walker readers of job_valid gated"
+
+# the hold drops the report being walked: flushed is set while a hold starts or lasts
+set parity_event [gate NAND2x1 [list [register_output {ev_parity[0]}] [register_output {ev_parity[1]}]]]
+set hold_start [gate AND2x2 [list $parity_event [register_output u_walker.flushed]]]
+set holding [gate OR2x2 [list $hold_start $hold]]
+set flushed_input [chain_head [[$block findInst [db_name u_walker.flushed]] findITerm D]]
+connect $flushed_input [gate OR2x2 [list [$flushed_input getNet] $holding]]
+lappend rewired u_walker.flushed
+if {"u_walker.flushed" ni $changed} {
+  lappend changed u_walker.flushed
+}
+
+# status bits 9 and 10, read at offset 2 of the low page
+set status_read [gate AND4x1 [list [register_output u_ahb_regs.data_profile] [register_output {u_ahb_regs.data_offset[3]}] \
+  [register_output {u_ahb_regs.data_offset[2]}] [register_output {u_ahb_regs.data_offset[0]}]]]
+set offset_bit [gate INVx1 [list [register_output {u_ahb_regs.data_offset[1]}]]]
+foreach bit {9 10} name [list [lindex $added [lsearch -glob $added *hold_status]] \
+    [lindex $added [lsearch -glob $added *hold_level]]] {
+  set value [gate INVx1 [list [register_output $name]]]
+  set port [[$block findBTerm "ahb_hrdata\[$bit\]"] getNet]
+  set driver [driver_of $port]
+  if {$driver eq "" || ![is_buffer [[[$driver getInst] getMaster] getName]]} {
+    error "eco: ahb_hrdata\[$bit\] has no port buffer to insert the status bit ahead of"
+  }
+  set input [[$driver getInst] findITerm A]
+  connect $input [gate OR2x2 [list [$input getNet] [gate AND3x1 [list $status_read $offset_bit $value]]]]
+}
+
+# the new registers' cones come from the netlist
+set copied_changed {}
+set copied_added $added
