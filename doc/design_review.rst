@@ -189,11 +189,11 @@ Review of the engineering changes
 The engineering-change section of the specification and the ECO B register
 rules were reviewed once, against the requirements and the specification,
 by working cases at limits, errors and mode changes. ECO A was found sound:
-the row gives ⌊(PP_HI + PP_LO + 1024)/2048⌋ for every product of the two
+the rounding gives ⌊(PP_HI + PP_LO + 1024)/2048⌋ for every product of the two
 tables, ties round up and the largest product (2^22) gives 2048 with no
-carry out. The ECO B findings below are not yet fixed in the patches; each
-names the fix that the next ECO B patch must carry and the run that must
-show it. E9 is fixed in the specification.
+carry out. The ECO B patch fixes E1 to E4, E6, E7 and E10, and the table
+names the testbench run that shows each fix, by its test name within
+``+test=``. E5 and E8 stay open. E9 is fixed in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -211,66 +211,74 @@ show it. E9 is fixed in the specification.
        reads HOLD = 1 again although the flush has freed the walker, and the
        second flush it then writes drops the vectors of good reports.
      - high
-     - open: set HOLD from a one-bit "hold started" field of the status
-       transfer, not from the parity count, and add a read-only bit that
-       follows ``parity_hold``
-     - a new run, two bad words with the release write between the two
-       transfers
+     - fixed: HOLD is set when the hold flag, synchronized to hclk, rises,
+       so once for each hold, and STATUS bit 10 (HELD) follows the flag
+     - ``hold_transfers``: two bad words, the release written between the
+       two transfers
    * - E2
      - ``rst_n`` alone while held clears the flag and the walker runs, but
        HOLD stays 1; a driver that answers HOLD with 0x5 flushes a running
        walker.
      - medium
-     - open: clear HOLD on the refresh request that every ``rst_n`` sends
-     - ``hold_rst_n``, extended to read HOLD after the reset
+     - fixed: HOLD is cleared while the refresh request that every
+       ``rst_n`` sends is high
+     - ``hold_rst_n``, ``reset_clk``
    * - E3
      - ``hresetn`` alone hides a hold, so software must flush after every
        ``hresetn``; in the order that the specification gives, reports
        accepted between a commit and that flush lose their vectors.
      - medium
-     - open: send the flag's level again after each profile arrival
-     - ``hold_hresetn``, with reports accepted after the commits
+     - fixed: the register that detects the rise of the hold level resets
+       to 0, so HOLD is set again after ``hresetn`` while the walker is held
+     - ``hold_hresetn``, with a report accepted after the commits;
+       ``hold_first_cycle``
    * - E4
      - A report that the releasing flush has already dropped can still read
        a bad word late and hold the walker again.
      - medium
-     - open: only a report that is not suppressed sets the flag
-     - a new run, a flush during the held report's last reads
+     - fixed: only a report that no flush has dropped sets the flag
+     - ``hold_flush_scan``: the flush meets the held report's reads at every
+       clk offset
    * - E5
      - Held while ``vec_tready`` is low, VECTORS stops rising because of
        backpressure, and the release flush then drops the unsent vectors of
        earlier good reports.
      - medium
-     - open: a flush that ends a hold drops only the held and queued
-       reports
-     - ``hold_stall``, counting the earlier reports' vectors
+     - open: a flush that ends a hold still drops the unsent vectors of
+       earlier reports while ``vec_tready`` is low, and changing the flush
+       is beyond the size of the change. Software waits for VECTORS to stop
+       rising before it writes FLUSH, which backpressure can delay.
+     - ``hold_stall``, counting the earlier report's vectors
    * - E6
      - After the flag is set the walker still reads up to three cycles of
        words, so a bad word beyond the hold point can still be counted.
      - low
-     - open: the specification's wording
-     - –
+     - fixed: the specification says that reads under way complete and are
+       counted but start no hold
+     - ``hold_late``: every beat bad, PARITY rises by two or more
    * - E7
      - CTRL mixes write-one commands with the write-one-to-clear HOLD bit,
        so a read-modify-write that sets INJECT clears HOLD without a flush.
      - low
-     - open: HOLD read-only in STATUS, CTRL bit 2 a clear that reads 0
-     - ``ahb``
+     - fixed: HOLD read-only in STATUS bit 9, CTRL bit 2 a clear that reads 0
+     - ``ahb``; ``hold_first``, a read-modify-write of CTRL that issues
+       INJECT
    * - E8
      - The ID register is the same in all three revisions, so software
        cannot tell whether a hold can happen.
      - low
-     - open: a revision code in ID bits 15:8
-     - ``ahb``
+     - open: the ID register is unchanged in every revision
+     - ``ahb`` (ID reads 0xC51D01nn)
    * - E9
      - Sizes and margins placed the rounding full adder at bit 11, where
        half an LSB of p is bit 10; built so, p would be one too high.
      - low
      - fixed: the specification names bit 10
-     - ``round_tie``, ``round_below``
+     - ``rounding``
    * - E10
      - The specification gives no bound on when HOLD sets after a
        mismatch, so a testbench cannot check it.
      - low
-     - open: state the bound (about 13 hclk cycles)
-     - ``hold_first``
+     - fixed: the specification states the bound, one clk cycle and three
+       hclk cycles from the mismatch
+     - ``hold_bound``

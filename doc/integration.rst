@@ -86,4 +86,56 @@ Test
 Scan is sixteen chains, fifteen on clk and one on hclk, with
 ``scan_in[15]`` and ``scan_out[15]`` on hclk. ``test_mode`` must be held
 high for the whole of a scan test, because it bypasses the reset
-synchronizer and enables every clock gate.
+synchronizer and enables every clock gate. In the base revision chains 0 to
+14 hold 902 or 903 registers each (even chains 902, odd chains 903) and
+chain 15 holds 411.
+
+Revisions
+---------
+
+Three revisions share the outline, the pins, the macros and the clock tree.
+ECO A and ECO B are made on the routed database of the revision before
+them, so the level above sees the same abstract and the same port timing
+model shape in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Ports
+     - Registers
+     - Software
+   * - base
+     - as in the interface
+     - as in the interface
+     - as in the interface
+   * - ECO A, rounding
+     - unchanged
+     - unchanged; the p stage of each lane gains an incrementer
+     - precoder values rounded half up (specification, section Engineering
+       changes)
+   * - ECO B, parity hold, with ECO A
+     - unchanged
+     - five added: the walker's hold flag, two synchronizer stages to hclk,
+       and the edge and sticky registers of HOLD
+     - STATUS bits 9 (HOLD) and 10 (HELD), CTRL bit 2 clears HOLD
+
+ECO B adds one crossing, the walker's hold level into hclk through a
+two-stage synchronizer. The reset rules are those of the base revision,
+with one addition: after ``hresetn`` alone, HOLD sets again if the walker
+is still held. ECO B's new registers are spliced into existing chains, so
+those chains grow by one register each (see below).
+
+Views
+-----
+
+``make views`` and the revisions' ``eco-a-views`` and ``eco-b-views`` write
+the hand-off views of each revision into its build folder: GDS, the
+Verilog netlist, a LEF abstract, Liberty timing models at SS, TT and FF,
+SPEF at each corner and the SDC of each mode (func and shift). Each timing
+model is written in a session of its own with one corner loaded, from the
+func SDC without the ports' driving cells, since write_timing_model would
+otherwise add the driving cell's delay to every arc. The models carry the
+clock tree's insertion delay at the clock ports. The SRAMs have typical
+views only, so every figure that passes through them (timing at SS and FF
+through the macros, power and IR drop) is an estimate.

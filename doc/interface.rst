@@ -352,8 +352,9 @@ multiple of 4. An erroring write changes nothing.
 Parity hold status (ECO B revision only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision with ECO B adds one bit to CTRL. In the base revision and in the
-revision with ECO A alone the bit reads as 0 and ignores writes.
+The revision with ECO B adds two bits to STATUS and one to CTRL. In the base
+revision and in the revision with ECO A alone these bits read as 0 and ignore
+writes. The ID register is the same in all revisions.
 
 .. list-table::
    :header-rows: 1
@@ -364,21 +365,38 @@ revision with ECO A alone the bit reads as 0 and ignores writes.
      - Access
      - Reset
      - Function
+   * - STATUS (0x008)
+     - 9
+     - HOLD
+     - RO
+     - 0
+     - a payload parity mismatch has held the walker; set when HELD rises,
+       cleared by CTRL bit 2 and while bit 8 (refresh request) is 1
+   * - STATUS (0x008)
+     - 10
+     - HELD
+     - RO
+     - 0
+     - the walker is held now; the walker's hold flag through a two-stage
+       synchronizer
    * - CTRL (0x004)
      - 2
-     - HOLD
-     - RW1C
+     - clear HOLD
+     - W1C
      - 0
-     - a payload parity mismatch has held the walker; set when a status
-       transfer with a nonzero parity count arrives, cleared by a write with
-       bit 2 = 1, unchanged by a write with bit 2 = 0
+     - writing 1 clears HOLD; reads as 0
 
-A set in the same hclk cycle as the clearing write wins, and HOLD then reads
-as 1. ``hresetn`` clears HOLD, and ``rst_n`` leaves it as it is. HOLD stays
-set after the hold has ended, until software clears it. The hold itself ends
-only with a flush command or ``rst_n``, and a write of 0x5 to CTRL issues
-FLUSH and clears HOLD in one transfer. The hold and its outcomes are specified
-in the Jasmine-CSID specification, section Engineering changes.
+HOLD is set once for each hold. A set in the same hclk cycle as a clear wins,
+and HOLD then reads as 1. HOLD stays set after the hold has ended, until
+software clears it or ``rst_n`` leads to a refresh request. ``hresetn`` clears
+HOLD, and if the walker is still held HOLD is set again in the first hclk
+cycle after the reset. Because CTRL bit 2 reads as 0, a read-modify-write of
+CTRL that issues INJECT leaves HOLD as it is. The hold ends only with a flush
+command or ``rst_n``, and a write of 0x5 to CTRL issues FLUSH and clears HOLD
+in one transfer. HELD falls no later than CTRL bit 0 shows the flush taken.
+The hold, the delay from a mismatch to HOLD and the outcomes where requests
+meet are specified in the Jasmine-CSID specification, section Engineering
+changes.
 
 Outcomes where requests meet
 ----------------------------

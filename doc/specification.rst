@@ -822,31 +822,32 @@ The products of the two tables nearest half an LSB, and the largest, are:
 
 No product of the tables has R between 960 and 1024 or between 1024 and 1040.
 
-The constant enters the stage that registers p as one carry-save row ahead
-of its adder: a full adder at bit 10, whose third input is the constant one,
-and half adders at bits 11 to 17, where ``amp_pp_hi``·64 and ``amp_pp_lo``
-overlap. The adder keeps two operands, the row adds one cell level to the
-stage, and every register of the lane (``amp_pp_lo``, ``amp_pp_hi``,
-``scaled_amplitude`` and the rest) keeps its name. No register is added.
+The constant is added to the low partial product ahead of the adder of the
+stage that registers p. ``amp_pp_lo`` + 1024 is an incrementer on bits 10 to
+17 of ``amp_pp_lo``, and the adder keeps its two operands, ``amp_pp_hi``·64
+and the rounded low product, with p taken from bits 22 to 11 of the sum. The
+incrementer adds up to three cell levels to the stage. It never carries out of bit 17,
+because the low partial product is at most 4095·63 = 257,985, below
+2^18 − 1024 = 261,120, so the result is exactly the p above. Every register of
+the lane (``amp_pp_lo``, ``amp_pp_hi``, ``scaled_amplitude`` and the rest)
+keeps its name, and no register is added.
 
 ECO B, parity hold
 ~~~~~~~~~~~~~~~~~~
 
 A payload word that the walker reads with a parity mismatch (an event of the
 PARITY counter) sets the hold flag ``parity_hold`` of ``csid_walker`` at the
-next clk edge. While the flag is set:
+next clk edge, unless a flush has already dropped the report being walked.
+While the flag is set:
 
-- the report being walked is dropped. It gets no coefficient slot, so none of
-  its vectors starts. Its outstanding reads and bank writes finish and its
-  payload slot is released, as for a report that a flush suppresses.
+- the report being walked is dropped exactly as a flushed one. It gets no
+  coefficient slot, so none of its vectors starts. Its outstanding reads and
+  bank writes finish and its payload slot is released.
 - the walker takes no new job, as on an empty job queue. The part-1 parser
   keeps accepting reports and sending their descriptors until the job queue
   or the payload slots are full, and ``pl_tready`` then holds the input.
 - reports walked earlier keep their coefficient slots, and their vectors keep
   leaving.
-
-The status transfer that carries the mismatch to the hclk domain also sets
-the sticky bit HOLD (CTRL bit 2), a few hclk cycles after the mismatch.
 
 The walker reads a part-2 beat, and checks both of its words, whenever the
 report decodes a bit of that beat, so a bad word in such a beat always holds
@@ -855,12 +856,16 @@ of the last group the report decodes (G0 + G1 + G2 at level 0, G0 + G1 at
 level 1 and G0 at level 2), and a bad word there holds nothing. A bad word in a
 beat between the two may or may not be read, because the walker fetches up to
 four beats ahead. Reports that are not walked (malformed, level 3, framing
-error, suppressed by a flush) are never read. Once the flag is set the walker
-finishes at most the chunk of fields it is extracting and stops fetching, so
-PARITY rises by at least one for a held report, and a bad word beyond that
-point is neither read nor counted. Because INJECT makes
-the next part-2 beat written bad, an injected word that the walker reads
-holds the walker.
+error, suppressed by a flush) are never read. Because INJECT makes the next
+part-2 beat written bad, an injected word that the walker reads holds the
+walker.
+
+Once the flag is set the walker stops requesting words, during the walk once
+it has finished the chunk of fields it is extracting, and the reads already
+under way complete. A bad word among them is counted in PARITY and starts no
+new hold, because its report is already dropped. PARITY therefore rises by at
+least one for a held report, and it can count several bad words of that
+report.
 
 The descriptor of a held report is neither withdrawn nor changed. It may leave
 before the mismatch or after it, and it carries the vector count N3·v with the
@@ -869,71 +874,110 @@ framing error or a flush, the scheduler must take the vector count as the
 most the report can produce.
 
 The hold ends only when a flush command reaches the clk domain, or with
-``rst_n``. The flush acts as in the base revision: it suppresses every vector
+``rst_n``. The flag is cleared at the clk edge after the command is taken
+there. The flush acts as in the base revision: it suppresses every vector
 that has not started, of every report whose part-1 beat was accepted before
 the command arrived. The reports queued behind the held one therefore produce
 no vectors, and neither does any vector of an earlier report that has not yet
 started. The walker then takes the queued jobs, which are suppressed, and the
 first report whose part-1 beat is accepted after the command arrived is
 walked normally. Software that wants the remaining vectors of the earlier
-reports waits until VECTORS stops rising before it writes FLUSH. A write of
-0x5 to CTRL issues the flush and clears HOLD in one transfer.
+reports waits until VECTORS stops rising before it writes FLUSH. Note that
+VECTORS also stops rising while ``vec_tready`` is low, so a flush written then
+still drops vectors of earlier reports.
 
-.. list-table:: HOLD, CTRL bit 2
+Hold status
+^^^^^^^^^^^
+
+The flag is carried to the hclk domain by a two-stage synchronizer
+(``u_hold_sync`` in ``csid_status_cdc``) as ``hold_level``, which STATUS bit 10
+(HELD) reads directly. The register file keeps ``hold_seen``, the value of
+``hold_level`` one hclk cycle earlier, and sets the sticky bit HOLD (STATUS
+bit 9, ``hold_status``) when ``hold_level`` is 1 and ``hold_seen`` is 0, so
+HOLD is set once for each hold, however many words of the held report are
+bad. A write to CTRL with bit 2 = 1 clears HOLD, and CTRL bit 2 reads as 0, so
+a read-modify-write of CTRL never clears HOLD. A write of 0x5 to CTRL issues
+the flush and clears HOLD in one transfer.
+
+.. list-table:: HOLD, STATUS bit 9
    :header-rows: 1
 
    * - Event
      - HOLD
    * - ``hresetn``
      - 0
-   * - status transfer with a nonzero parity count
+   * - ``hold_level`` rises (``hold_level`` 1 and ``hold_seen`` 0)
      - set to 1
    * - write to CTRL with bit 2 = 1
-     - cleared, unless a transfer sets it in the same hclk cycle
-   * - write to CTRL with bit 2 = 0
-     - unchanged
-   * - ``rst_n``, the end of the hold
+     - cleared
+   * - refresh request (STATUS bit 8) high after ``rst_n``
+     - cleared in every hclk cycle in which it is high
+   * - write to CTRL with bit 2 = 0, the end of the hold
      - unchanged
 
-HOLD is read in bit 2 of CTRL, beside the pending FLUSH and INJECT commands.
-A read in the cycle after the clearing write returns the cleared value.
+A set in the cycle of a clear wins. Both ``hold_seen`` and HOLD reset to 0, so
+if the walker is still held when ``hresetn`` ends, HOLD is set again in the
+first hclk cycle after it.
+
+HOLD follows the mismatch within a fixed bound. The flag is set one clk edge
+after the payload store registers the mismatch, ``hold_level`` rises at the
+second hclk edge after that, and HOLD is set at the next hclk edge. HOLD
+therefore reads 1 at most one clk cycle and three hclk cycles after the
+mismatch, 6.9 ns at the nominal clocks, or one hclk cycle later when the first
+synchronizer stage samples the flag as it changes. HELD rises one hclk edge
+before HOLD. At the end of the hold, HELD falls at the second hclk edge after
+the flag is cleared, which is no later than the edge at which CTRL bit 0 shows
+the flush taken.
 
 .. list-table:: Outcomes of ECO B where requests meet
    :header-rows: 1
 
    * - Requests
      - Outcome
-   * - a transfer that sets HOLD and a clearing write in one hclk cycle
-     - the set wins and HOLD reads 1 afterwards, so no mismatch goes unseen
-   * - a clearing write before the transfer of a mismatch arrives
-     - HOLD is set again when the transfer arrives
-   * - a mismatch and the arrival of a flush in one clk cycle
-     - the mismatch wins and the walker stays held; the report being walked
-       is dropped by both, and HOLD is set again by the transfer, so software
-       writes FLUSH again
-   * - a mismatch after the arrival of a flush, from a read still under way
-       for a report that the flush suppressed
-     - the walker is held again, and HOLD is set again
+   * - a mismatch and the arrival of a flush in one clk cycle, in a report
+       that no flush has dropped
+     - the mismatch wins and a hold starts. The report is dropped by both,
+       HOLD is set, and software writes FLUSH again.
+   * - a mismatch after the flag is set or after a flush has arrived, from a
+       read still under way for the report that the hold or the flush dropped
+     - no new hold. The word is counted in PARITY.
+   * - two or more mismatches in one report (two words of one beat, beats read
+       in consecutive cycles)
+     - one hold, and HOLD is set once. PARITY counts every word, in one status
+       transfer or in several.
+   * - a set of HOLD and a clearing write or the refresh request in one hclk
+       cycle
+     - the set wins and HOLD reads 1 afterwards, so no hold goes unseen
+   * - a clearing write while the walker stays held
+     - HOLD reads 0 and HELD 1 until the hold ends. HOLD is not set again by
+       the same hold.
    * - ``rst_n`` alone and a held walker
-     - the flag is cleared with the rest of the clk domain and reports are
-       walked again once the profile copies have arrived, with no flush;
-       HOLD keeps its value until software clears it; a mismatch in the last
-       few cycles before ``rst_n`` may be lost with its status event, so HOLD
-       may stay clear for it
+     - the flag is cleared with the rest of the clk domain, HELD falls, and
+       HOLD is cleared while the refresh request is high. Reports are walked
+       again once the profile copies have arrived, with no flush.
    * - ``hresetn`` alone and a held walker
-     - HOLD returns to 0 and the flag stays set, so the walker stays held,
-       and nothing in the register file shows it, until a flush arrives;
-       software writes FLUSH after it has committed the profiles again; a
-       mismatch in the last few cycles before the release may or may not set
-       HOLD
-   * - an access to CTRL in the first cycle after ``hresetn``
-     - a read returns 0 in bit 2, and a clearing write is taken and changes
-       nothing
+     - HOLD and ``hold_seen`` return to 0 and the flag stays set, so HOLD is
+       set again in the first hclk cycle after the reset and HELD reads 1.
+       Software commits the profiles again and writes 0x5 to CTRL. Reports
+       accepted before that flush produce no vectors.
+   * - an access in the first hclk cycle after ``hresetn`` with the walker
+       held
+     - a read of STATUS returns HOLD 1 and HELD 1. A clearing write in that
+       cycle or the next is taken, and HOLD then reads 0 while HELD reads 1.
    * - both resets and a held walker
-     - both the flag and HOLD are cleared
+     - the flag, HELD and HOLD are cleared
+   * - a flush that ends a hold while ``vec_tready`` is low
+     - the vectors of earlier reports that have not started are dropped, as
+       by any flush
 
-ECO B adds two flops, ``parity_hold`` in the clk domain and ``hold_status``
-(HOLD) in the hclk domain, and no crossing. HOLD is set from the parity count
-that the status crossing already carries, and the hold ends on the flush that
-the command crossing already carries. The ID register is the same in all
-revisions.
+ECO B adds five flops and one crossing, while the requirements estimated two
+flops and no crossing. The flops are ``parity_hold`` in the clk domain, the
+two stages of ``u_hold_sync``, and ``hold_seen`` and ``hold_status`` in the
+register file. No register of the base revision is renamed. The hold level has
+to reach the hclk domain because two fixes in the Jasmine-CSID design review,
+section Review of the engineering changes, depend on it. HOLD must be set once
+for each hold rather than by every status transfer that carries a parity count
+(E1), and it must be set again after ``hresetn`` alone while the walker stays
+held (E3). The new crossing carries a level, like the refresh request, and not
+a handshake, since HELD only follows the flag and HOLD acts on its rising
+edge. The ID register is the same in all revisions.

@@ -88,36 +88,78 @@ proc hold_routes {} {
     }
   }
 
+  # the nets to route reach as far as their guides; a routed net with a shape within a micron of those is routed
+  # again as well, since the path walk below does not give a wire's patches and the router would not see them
+  set micron [$block getDbUnitsPerMicron]
+  set tile [expr {2 * $micron}]
+  set near_tiles {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {([$box xMin] - $micron) / $tile}]} {$x <= ([$box xMax] + $micron) / $tile} {incr x} {
+        for {set y [expr {([$box yMin] - $micron) / $tile}]} {$y <= ([$box yMax] + $micron) / $tile} {incr y} {
+          dict set near_tiles $x,$y 1
+        }
+      }
+    }
+  }
+
   set held {}
+  set released 0
   set path [odb::dbWirePath]
   set piece [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set boxes {}
+    set near 0
     set walk [odb::dbWirePathItr]
     $walk begin $wire
-    while {[$walk getNextPath $path]} {
+    while {!$near && [$walk getNextPath $path]} {
       while {[$walk getNextShape $piece]} {
         set shape [$piece cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set x [expr {[lindex $box 0] / $tile}]} {!$near && $x <= [lindex $box 2] / $tile} {incr x} {
+          for {set y [expr {[lindex $box 1] / $tile}]} {$y <= [lindex $box 3] / $tile} {incr y} {
+            if {[dict exists $near_tiles $x,$y]} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
+          lappend boxes [list $via {*}[$shape getViaXY]]
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          lappend boxes [list [$shape getTechLayer] {*}$box]
         }
       }
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      incr released
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      odb::dbSBox_create $swire {*}$box NONE
     }
     $net clearGuides
     $net setSpecial
     $wire detach
     lappend held $net $swire $wire
   }
+  puts "eco: $released routed nets near the change routed again"
   puts "eco: [expr {[llength $held] / 3}] routed nets held for the detailed route"
   return $held
 }

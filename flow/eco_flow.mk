@@ -17,6 +17,8 @@ for key in ("files", "inc", "data"):
     if key in design["bench"]:
         design["bench"][key] = [moved(name) for name in design["bench"][key]]
 design["model"] = moved(design["model"])
+# the bench runs from the project's root and reads its cases from tests/cases unless a run names the copy's own
+design["bench"]["plusargs"] = [f"{run} +cases={folder}/tests/cases/" for run in design["bench"]["plusargs"]]
 print(json.dumps(design, indent=2))
 endef
 export ECO_DESIGN_SCRIPT
@@ -33,7 +35,7 @@ $(subst _,-,$(1))-change: $(B)/$(1)/1_change.odb
 $(subst _,-,$(1))-route: $(B)/$(1)/5_eco.odb
 $(subst _,-,$(1))-finish: $(B)/$(1)/6_final.gds
 
-$(B)/$(1)/synth.inputs: $(SOURCES) $(3) flow/synth.tcl $(SETTINGS) FORCE
+$(B)/$(1)/synth.inputs: $(SOURCES) $(filter %/rtl.patch,$(3)) flow/synth.tcl $(SETTINGS) FORCE
 	$$(stamp)
 
 # synthesis reads design.json and its sources from the patched copy, so it runs in that folder
@@ -43,7 +45,9 @@ $(B)/$(1)/synth.v: $(B)/$(1)/synth.inputs
 	  yosys -c $(CURDIR)/flow/synth.tcl)
 	@cat $(B)/$(1)/synth_cells.txt
 
-$(B)/$(1)/design.json: $(B)/$(1)/synth.v
+# the copy is made again, since a change to the bench or the cases alone does not synthesize the revision again
+$(B)/$(1)/design.json: $(B)/$(1)/synth.v $(3) flow/eco_flow.mk
+	$$(MAKE) --no-print-directory -f eco/eco.mk B=$(B) $(subst _,-,$(1))-source > $(B)/logs/$(1)_source.log
 	python3 -c "$$$$ECO_DESIGN_SCRIPT" $(B)/$(1)/src/design.json $(B)/$(1)/src > $$@
 
 $(B)/$(1)/change.inputs: $(B)/$(1)/synth.v $(2) eco/$(1)/registers.txt $(wildcard eco/$(1)/change.tcl) \

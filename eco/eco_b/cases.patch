@@ -5,14 +5,14 @@
       - 0
       - 0
 +   * - hold
-+     - 10
-+     - 49
++     - 11
++     - 54
 +     - 52
 +     - 0
 +     - 0
 --- /dev/null
 +++ b/tests/cases/hold/beats.hex
-@@ -0,0 +1,49 @@
+@@ -0,0 +1,54 @@
 +140b08b20f2062942
 +46e63650d8b426c8c
 +09597e739ec885bf5
@@ -62,9 +62,14 @@
 +102a344a07341914b
 +0506ddab1c6782f5e
 +2a3db69cc6c4acb2f
++1f9895dc0f206154c
++46746f148c43032a2
++4c071750b778727cf
++4b05f73d92ff91435
++6f2fb0237117a0c52
 --- /dev/null
 +++ b/tests/cases/hold/descs.hex
-@@ -0,0 +1,10 @@
+@@ -0,0 +1,11 @@
 +08062942
 +08060d43
 +08062d44
@@ -75,11 +80,12 @@
 +08062549
 +0806314a
 +4001914b
++0806154c
 --- /dev/null
 +++ b/tests/cases/hold/meta.hex
 @@ -0,0 +1,5 @@
-+0000000a
-+00000031
++0000000b
++00000036
 +000000d0
 +00000000
 +00000000
@@ -96,7 +102,7 @@
 +00000001
 --- /dev/null
 +++ b/tests/cases/hold/reports.hex
-@@ -0,0 +1,10 @@
+@@ -0,0 +1,11 @@
 +0000000500000000
 +0005000500000010
 +000a000500100000
@@ -107,6 +113,7 @@
 +0023000500300010
 +0028000600400010
 +002e000300500080
++0031000500d00000
 --- /dev/null
 +++ b/tests/cases/hold/vectors.hex
 @@ -0,0 +1,208 @@

@@ -143,9 +143,10 @@ set hold_start [gate AND2x2 [list $parity_event [register_output u_walker.flushe
 set holding [gate OR2x2 [list $hold_start $hold]]
 set flushed_input [chain_head [[$block findInst [db_name u_walker.flushed]] findITerm D]]
 connect $flushed_input [gate OR2x2 [list [$flushed_input getNet] $holding]]
-lappend rewired u_walker.flushed
-if {"u_walker.flushed" ni $changed} {
-  lappend changed u_walker.flushed
+foreach list {rewired changed} {
+  if {"u_walker.flushed" ni [set $list]} {
+    lappend $list u_walker.flushed
+  }
 }
 
 # status bits 9 and 10, read at offset 2 of the low page

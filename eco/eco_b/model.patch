@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -9,7 +9,10 @@
+@@ -9,7 +9,11 @@
  report holds its descriptor word, its vectors (four 256-bit beats and the
  16-bit ``vec_tuser``) and the decoded coefficients, and the result holds the
  REPORTS, VECTORS, MALFORMED and FRAMING counter increments. PARITY is not
@@ -8,11 +8,12 @@
 +modelled, because the payload store is not part of the model. A part-2 beat
 +can be marked bad instead, as a fourth element of its tuple, which stands for
 +a low word written with inverted parity. A report whose decoding reads a bit of
-+a bad beat is held: it keeps its descriptor and has no vectors.
++a bad beat is held: it keeps its descriptor and has no vectors. The reports
++after it are modelled as if a flush had ended the hold before they arrived.
  
  The tables AMP and REF are computed from their formulas and checked against
  the printed tables when the module is imported. Q has no printed table and is
-@@ -17,7 +20,7 @@
+@@ -17,7 +21,7 @@
  coefficient rule that produced it, and the decoder raises ``ModelError`` if it
  would read a payload bit at or beyond LEN.
  
@@ -21,7 +22,7 @@
  
  - A packet that is ended by a part-1 beat has a framing error even when it
    already holds 1 + ⌈LEN/64⌉ beats. The cases never send such a packet.
-@@ -26,6 +29,10 @@
+@@ -26,6 +30,10 @@
    report with LEN of 4,097 bits and 66 beats therefore has no framing error.
  - A packet still open at the end of the stream has a descriptor but no
    vectors and no framing count. The cases always close their last packet.
@@ -32,7 +33,7 @@
  
  Test cases
  ----------
-@@ -77,6 +84,11 @@
+@@ -77,6 +85,12 @@
         in every coefficient: the products nearest half an LSB of p from
         below (724 x 304) and from above (1448 x 1722), one on it
         (1024 x 181), and the largest (2048 x 2048)
@@ -40,11 +41,12 @@
 +     - reports of four part-2 beats at L = 4, Mv = 2, rank 2, each with bad
 +       words in the first, a middle, the last or the first two beats and
 +       followed by a clean report, a report whose bad beat lies in padding
-+       past its groups, and a long report of 32 vectors
++       past its groups, a long report of 32 vectors, and a report with every
++       part-2 beat bad
  
  Two review cases are placed at the head of ``omission``. The first has rank
  1, L = 4, Mv = 2, K_NZ = 8 and bitmap positions 0 to 7 set, with group 2
-@@ -103,7 +115,8 @@
+@@ -103,7 +117,8 @@
         ``00000001`` or ``00000000`` telling whether profile n is committed
     * - ``beats.hex``
       - 17
@@ -227,7 +229,7 @@
  
      lines = []
      vector_beat = 0
-@@ -422,7 +424,32 @@
+@@ -422,7 +424,35 @@
      return [case]
  
  
@@ -254,6 +256,9 @@
 +
 +    # a long report, 32 vectors, for the east port to hold
 +    case.report(1, 2, knz=6)
++
++    # every beat bad, so that the reads still under way when the walker holds find bad words too
++    case.report(0, 2, knz=24, length=total, bad=[0, 1, 2, 3], held=True)
 +    return [case]
 +
 +
@@ -261,7 +266,7 @@
  
  
  def write_readme(folder, summary):
-@@ -477,7 +504,8 @@
+@@ -477,7 +507,8 @@
                  counters = result.counters
                  print(f"{case.name:10} reports {len(result.reports):3} beats {len(case.beats):4} "
                        f"vectors {counters['vectors']:3} malformed {counters['malformed']} "
