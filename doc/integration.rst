@@ -123,8 +123,8 @@ model shape in all three.
 ECO B adds one crossing, the walker's hold level into hclk through a
 two-stage synchronizer. The reset rules are those of the base revision,
 with one addition: after ``hresetn`` alone, HOLD sets again if the walker
-is still held. ECO B's new registers are spliced into existing chains, so
-those chains grow by one register each (see below).
+is still held. ECO B's five new registers are spliced into the nearest
+existing chains, and each chain that takes one grows by one register.
 
 Views
 -----

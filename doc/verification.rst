@@ -166,6 +166,24 @@ database, whatever the command's verdict:
 
 Each check also fails when a file it reads is missing or unreadable.
 
+Engineering changes
+-------------------
+
+Each revision's testbench is the base one with its patch, run in the
+revision's own copy by ``make eco-a-bench`` and ``make eco-b-bench`` and by
+the sign-off from the revision's design.json, twelve runs each. The
+revision's runs name its own cases with ``+cases``, because the sign-off runs
+every testbench from the project's root. The directed runs are listed in the
+specification's Engineering changes section and in the review of the
+changes in doc/design_review.rst.
+
+The script that makes a change on the routed database, flow/eco_change.tcl,
+simulates the changed and new registers and the changed ports of the
+database against the patched netlist over 2,048 random register values
+before it places or routes anything, and stops on any difference. It was
+seen to fail on a copy of the ECO A recipe with one XOR of bit 12 turned
+into an XNOR (42 of the 48 changed registers differed).
+
 Not covered
 -----------
 

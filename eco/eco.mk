@@ -21,10 +21,12 @@ eco-a-source:
 	cp -r $(ECO_COPY) $(B)/eco_a/src
 	$(call eco_patch,eco_a,$(ECO_A_PATCHES))
 
-eco-b-source: eco-a-source
+# ECO B's copy takes both sets of patches itself, so that making it never disturbs ECO A's copy
+eco-b-source:
 	rm -rf $(B)/eco_b/src
-	mkdir -p $(B)/eco_b
-	cp -r $(B)/eco_a/src $(B)/eco_b/src
+	mkdir -p $(B)/eco_b/src
+	cp -r $(ECO_COPY) $(B)/eco_b/src
+	$(call eco_patch,eco_b,$(ECO_A_PATCHES))
 	$(call eco_patch,eco_b,$(ECO_B_PATCHES))
 
 # The bench is built as the sign-off builds it: Verilator with --timing, the kit's fakeram7_256x34 model with its

@@ -181,10 +181,21 @@ proc release_routes {held} {
   }
 }
 
-proc extract {file} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $file
+# Extraction reorders the wires of the database it runs on, and a database written after it failed the DRC deck
+# (27,024 V1 enclosures on M2) and lost M2 shapes from its GDS. The routed database is therefore written as it
+# is, and extracted by a session of its own.
+proc extract {database file} {
+  global platform folder threads
+  write_db $database
+  set script $folder/reports/extract.tcl
+  set channel [open $script w]
+  puts $channel [list read_db $database]
+  puts $channel [list set_thread_count $threads]
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
+  puts $channel [list write_spef $file]
+  close $channel
+  exec openroad -exit -no_init $script > $folder/reports/extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $file
   }
@@ -200,8 +211,7 @@ if {$stage eq "route"} {
   set held [hold_routes]
   set violations [route_changed $folder route]
   release_routes $held
-  define_process_corner -ext_model_index 0 X
-  extract $folder/5_route.spef
+  extract $folder/5_eco.odb $folder/5_route.spef
 
   set ::clock_tree_built 1
   read_flow_constraints
@@ -309,12 +319,11 @@ if {$stage eq "route"} {
     set held [hold_routes]
     set violations [route_changed $folder repair_route]
     release_routes $held
-    extract $folder/5_eco.spef
+    extract $folder/5_eco.odb $folder/5_eco.spef
     set after [list [worst_slack $endpoints max] [worst_slack $endpoints min]]
   } else {
     file copy -force $folder/5_route.spef $folder/5_eco.spef
   }
-  write_db $folder/5_eco.odb
 
   set figures [open $folder/reports/route.txt w]
   puts $figures "endpoints [llength $endpoints]"

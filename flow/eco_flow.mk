@@ -123,5 +123,8 @@ $(subst _,-,$(1))-signoff: $(subst _,-,$(1)) $(subst _,-,$(1))-views
 	exit $$$$status
 endef
 
+# ECO A's final database comes with its GDS, so that ECO B waits for it in a parallel make
+$(B)/eco_a/6_final.odb: $(B)/eco_a/6_final.gds ;
+
 $(eval $(call eco_revision,eco_a,$(ECO_A_START),$(wildcard eco/eco_a/*.patch)))
 $(eval $(call eco_revision,eco_b,$(ECO_B_START),$(wildcard eco/eco_a/*.patch eco/eco_b/*.patch)))

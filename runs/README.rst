@@ -135,3 +135,21 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0
      - 14,836
      - closure.rst
+   * - ECO A on the closing run's database (make eco-a)
+     - sign-off
+     - +19.0
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 52 deck markers, 215 routing markers
+     - 14,844
+     - eco.rst
+   * - ECO B on ECO A's database (make eco-b)
+     - detailed route, hold repair
+     - –
+     - –
+     - −24.1 before repair
+     - –
+     - 7,760 nets left unrouted by the repair branch
+     - –
+     - eco.rst

@@ -361,13 +361,47 @@ As sign-off's reports list them (worst first), in ps::
          +6.1 ps  u_lane[2].u_mac_lane.cos_sin_pp[8] to u_beam_banks.beam_bank[0].word[15]
          +6.3 ps  dsc_tready to u_desc_pipe.queue_filled[3]
 
-Free sites beside the lanes' p stage were not measured; the lanes' rows sit
-at 52.1% utilization over the core, and the ECO A rehearsal placed its
-cells within 2.1 um of their logic.
+Free area beside the lanes' p stage, measured afterwards on the closing
+run's final database within 5 um of the bounding box of each lane's
+``amp_pp_lo``, ``amp_pp_hi`` and ``scaled_amplitude`` registers (fill cells
+count as free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Box (um)
+     - Rows (um2)
+     - Free (um2)
+     - Free share
+   * - 0
+     - 20.2 x 55.4
+     - 1,088.0
+     - 367.5
+     - 34%
+   * - 1
+     - 32.2 x 23.2
+     - 733.3
+     - 279.7
+     - 38%
+   * - 2
+     - 27.2 x 23.8
+     - 548.8
+     - 251.9
+     - 46%
+   * - 3
+     - 22.0 x 31.6
+     - 694.8
+     - 244.7
+     - 35%
+
+ECO A's incrementer takes about 2 um2 a lane (7.7 um2 in all) and took free sites in these
+boxes with no cell moved (eco.rst).
 
 Not run
 -------
 
-The ECO revisions, their views and sign-off; a second clean ``make
-signoff`` without the restart at the tree stage; a run with the bump
-lattice moved. CI's run of the final commit is given in the README.
+A second clean ``make signoff`` without the restart at the tree stage (one
+was started later and killed for memory, see eco.rst); a run with the bump
+lattice moved. CI's run of the final commit is given in the README. The ECO
+revisions are recorded in eco.rst.
