@@ -150,9 +150,18 @@ proc hold_routes {} {
       incr released
       continue
     }
+    # a special wire of shape NONE is read by the router as extended by half its width at both ends, beyond the
+    # path shape that already holds the extension; a rerouted wire then ended beside a held wire's true end, in
+    # breach of the corner and end-of-line rules, so the copies take a shape type that the router reads as drawn
     set swire [odb::dbSWire_create $net ROUTED]
     foreach box $boxes {
-      odb::dbSBox_create $swire {*}$box NONE
+      odb::dbSBox_create $swire {*}$box COREWIRE
+    }
+    if {![dict exists $::saved_guides [$net getName]]} {
+      dict set ::saved_guides [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+      }]
     }
     $net clearGuides
     $net setSpecial
@@ -165,14 +174,22 @@ proc hold_routes {} {
 }
 
 # the router takes the wires of every net it reads, special nets' too, so the held wires are detached during the
-# route and given back after it
+# route and given back after it, with their guides: a later route of a repair releases the nets near its own
+# changes, and a released net without guides would not be routed again
 proc release_routes {held} {
   set names {}
   foreach {net swire wire} $held {
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
-    dict set names [$net getName] 1
+    set name [$net getName]
+    dict set names $name 1
+    if {![llength [$net getGuides]] && [dict exists $::saved_guides $name]} {
+      foreach guide [dict get $::saved_guides $name] {
+        lassign $guide layer via x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+      }
+    }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $names [$net getName]]} {
@@ -202,16 +219,16 @@ proc extract {database file} {
 }
 
 # route stage
+# The hold of the change's endpoints is repaired before the route, on placement estimates with the margin that the
+# base's global route keeps, so that one detailed route serves: a second route of a repair in the same session
+# stopped on a released net whose guide no longer covered its pin (DRT-0218).
 if {$stage eq "route"} {
   set ::routed_nets {}
+  set ::saved_guides {}
   read_timing_views
   read_db $folder/1_change.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  set held [hold_routes]
-  set violations [route_changed $folder route]
-  release_routes $held
-  extract $folder/5_eco.odb $folder/5_route.spef
 
   set ::clock_tree_built 1
   read_flow_constraints
@@ -244,10 +261,13 @@ if {$stage eq "route"} {
     return $worst
   }
 
+  # the base's global route repairs hold to 15 ps; the same margin covers the step from placement estimates to
+  # extracted wires at the change's short paths
+  set hold_margin 15.0
+  estimate_parasitics -placement
   set before [list [worst_slack $endpoints max] [worst_slack $endpoints min]]
-  set after $before
   set repair_cells 0
-  if {[lindex $before 0] < 0 || [lindex $before 1] < 0} {
+  if {[lindex $before 0] < 0 || [lindex $before 1] < $hold_margin} {
     set was {}
     foreach inst [$block getInsts] {
       dict set was [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -262,7 +282,7 @@ if {$stage eq "route"} {
     for {set round 0} {$round < 8} {incr round} {
       set short {}
       foreach pin $endpoints {
-        if {[worst_slack [list $pin] min] < 0} {
+        if {[worst_slack [list $pin] min] < $hold_margin} {
           lappend short $pin
         }
       }
@@ -277,6 +297,7 @@ if {$stage eq "route"} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
           -buffer_name ${revision}_hold_$index -net_name ${revision}_hold_net_$index
       }
+      estimate_parasitics -placement
     }
 
     set changed_cells {}
@@ -316,25 +337,30 @@ if {$stage eq "route"} {
       }
     }
     global_route -end_incremental -congestion_report_file $folder/reports/congestion_repair.rpt
-    set held [hold_routes]
-    set violations [route_changed $folder repair_route]
-    release_routes $held
-    extract $folder/5_eco.odb $folder/5_eco.spef
-    set after [list [worst_slack $endpoints max] [worst_slack $endpoints min]]
-  } else {
-    file copy -force $folder/5_route.spef $folder/5_eco.spef
   }
+  set repaired [list [worst_slack $endpoints max] [worst_slack $endpoints min]]
+
+  set held [hold_routes]
+  set violations [route_changed $folder route]
+  release_routes $held
+  extract $folder/5_eco.odb $folder/5_eco.spef
+  set after [list [worst_slack $endpoints max] [worst_slack $endpoints min]]
 
   set figures [open $folder/reports/route.txt w]
   puts $figures "endpoints [llength $endpoints]"
-  puts $figures [format "before_setup_wns_ps %.1f" [lindex $before 0]]
-  puts $figures [format "before_hold_wns_ps %.1f" [lindex $before 1]]
-  puts $figures [format "after_setup_wns_ps %.1f" [lindex $after 0]]
-  puts $figures [format "after_hold_wns_ps %.1f" [lindex $after 1]]
+  puts $figures [format "placed_setup_wns_ps %.1f" [lindex $before 0]]
+  puts $figures [format "placed_hold_wns_ps %.1f" [lindex $before 1]]
+  puts $figures [format "repaired_setup_wns_ps %.1f" [lindex $repaired 0]]
+  puts $figures [format "repaired_hold_wns_ps %.1f" [lindex $repaired 1]]
+  puts $figures [format "routed_setup_wns_ps %.1f" [lindex $after 0]]
+  puts $figures [format "routed_hold_wns_ps %.1f" [lindex $after 1]]
   puts $figures "repair_cells $repair_cells"
   puts $figures "violations $violations"
   puts $figures "nets_routed [dict size $::routed_nets]"
   close $figures
+  if {[lindex $after 1] < 0 || [lindex $after 0] < 0} {
+    puts "eco: the routed change misses at its endpoints (setup [lindex $after 0], hold [lindex $after 1] ps)"
+  }
   exit
 }
 
