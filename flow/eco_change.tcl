@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] settings.tcl]
-set ::eco_flow_dir [file normalize [file dirname [info script]]]
 source [file join [file dirname [info script]] timing.tcl]
 set_thread_count $threads
 
@@ -66,11 +65,10 @@ proc route_changed {folder name} {
 }
 
 # The router sweeps the whole die however small the change, at about the cost of a full route. Every routed net
-# that the change left alone therefore becomes a special net for the route, with its wires and patches copied as
-# special wires, so the router works on the changed nets only and keeps off the rest. The stored pin access of the
-# start database is cleared first: the router writes it again for every instance, and stale entries stop it there.
+# that the change left alone therefore becomes a special net for the route, with its wires copied as special
+# wires, so the router works on the changed nets only and keeps off the rest. The stored pin access of the start
+# database is cleared first: the router writes it again for every instance, and stale entries stop it there.
 proc hold_routes {} {
-  global folder
   set block [ord::get_db_block]
   set indices {}
   foreach inst [$block getInsts] {
@@ -90,35 +88,52 @@ proc hold_routes {} {
     }
   }
 
-  # the path walk below does not give a wire's patches (RECT), so they are read from the DEF of the database
-  set def $folder/reports/held.def
-  write_def $def
-  set patches {}
-  foreach line [split [exec python3 [file join $::eco_flow_dir def_patches.py] $def 2>@1] \n] {
-    if {[llength $line] == 6} {
-      lassign $line name layer x1 y1 x2 y2
-      dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
-    } elseif {![string match "def_patches: * patches" $line]} {
-      error "eco: unread line from def_patches.py: $line"
+  # the nets to route reach as far as their guides; a routed net with a shape within a micron of those is routed
+  # again as well, since the path walk below does not give a wire's patches and the router would not see them
+  set micron [$block getDbUnitsPerMicron]
+  set tile [expr {2 * $micron}]
+  set near_tiles {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {([$box xMin] - $micron) / $tile}]} {$x <= ([$box xMax] + $micron) / $tile} {incr x} {
+        for {set y [expr {([$box yMin] - $micron) / $tile}]} {$y <= ([$box yMax] + $micron) / $tile} {incr y} {
+          dict set near_tiles $x,$y 1
+        }
+      }
     }
   }
-  file delete $def
-  set tech [ord::get_db_tech]
 
   set held {}
+  set released 0
   set path [odb::dbWirePath]
   set piece [odb::dbWirePathShape]
-  set patched 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
       continue
     }
     set boxes {}
+    set near 0
     set walk [odb::dbWirePathItr]
     $walk begin $wire
-    while {[$walk getNextPath $path]} {
+    while {!$near && [$walk getNextPath $path]} {
       while {[$walk getNextShape $piece]} {
         set shape [$piece cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set x [expr {[lindex $box 0] / $tile}]} {!$near && $x <= [lindex $box 2] / $tile} {incr x} {
+          for {set y [expr {[lindex $box 1] / $tile}]} {$y <= [lindex $box 3] / $tile} {incr y} {
+            if {[dict exists $near_tiles $x,$y]} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
@@ -126,25 +141,18 @@ proc hold_routes {} {
           }
           lappend boxes [list $via {*}[$shape getViaXY]]
         } else {
-          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend boxes [list [$shape getTechLayer] {*}$box]
         }
       }
     }
-    set name [string map {\\ {}} [$net getName]]
-    if {[dict exists $patches $name]} {
-      foreach patch [dict get $patches $name] {
-        lassign $patch layer x1 y1 x2 y2
-        # the router reads a special box of odd width and odd length as an error; one unit more keeps it clear
-        if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
-          incr x2
-        }
-        lappend boxes [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
-        incr patched
-      }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      incr released
+      continue
     }
     # a special wire of shape NONE is read by the router as extended by half its width at both ends, beyond the
     # path shape that already holds the extension; a rerouted wire then ended beside a held wire's true end, in
-    # breach of the corner and end-of-line rules, so the copies take a shape that the router reads as drawn
+    # breach of the corner and end-of-line rules, so the copies take a shape type that the router reads as drawn
     set swire [odb::dbSWire_create $net ROUTED]
     foreach box $boxes {
       odb::dbSBox_create $swire {*}$box COREWIRE
@@ -160,13 +168,14 @@ proc hold_routes {} {
     $wire detach
     lappend held $net $swire $wire
   }
-  puts "eco: [expr {[llength $held] / 3}] routed nets held for the detailed route, with $patched patches"
+  puts "eco: $released routed nets near the change routed again"
+  puts "eco: [expr {[llength $held] / 3}] routed nets held for the detailed route"
   return $held
 }
 
 # the router takes the wires of every net it reads, special nets' too, so the held wires are detached during the
-# route and given back after it, with their guides, so that the revision's database keeps a guide for every net
-# and a later change can route any of them again
+# route and given back after it, with their guides: a later route of a repair releases the nets near its own
+# changes, and a released net without guides would not be routed again
 proc release_routes {held} {
   set names {}
   foreach {net swire wire} $held {
