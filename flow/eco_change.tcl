@@ -808,7 +808,23 @@ if {[llength $copied_changed] || [llength $copied_added]} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco: no port $pin in the database"
       }
-      set mapped($net) [$bterm getNet]
+      # the base buffers every input port, and sign-off fails a port that meets logic without one (ECO B read
+      # bit 2 of ahb_hwdata so), so a copied cone reads the port buffer's output, as the port's other readers do
+      set port_net [$bterm getNet]
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1 && [is_buffer [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set port_net [$iterm getNet]
+          }
+        }
+      }
+      set mapped($net) $port_net
     } else {
       set inst [$block findInst [db_name $cell]]
       if {$inst eq "NULL"} {
