@@ -135,7 +135,7 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0
      - 14,836
      - closure.rst
-   * - ECO A on the closing run's database (make eco-a)
+   * - ECO A on the closing run's database (make eco-a, commit acc489a)
      - sign-off
      - +19.0
      - 0
@@ -144,7 +144,7 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 52 deck markers, 215 routing markers
      - 14,844
      - eco.rst
-   * - ECO B on ECO A's database (make eco-b)
+   * - ECO B on ECO A's database (make eco-b, commit 261c240)
      - detailed route, hold repair
      - –
      - –
@@ -152,4 +152,31 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - 7,760 nets left unrouted by the repair branch
      - –
+     - eco.rst
+   * - ECO A, held copies as drawn (commit f8d001d)
+     - sign-off
+     - +19.0
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 2 deck markers, 49 routing markers
+     - 14,844
+     - eco.rst
+   * - ECO A, held copies with patches, changed nets only (commit 57d7673)
+     - sign-off
+     - +18.6
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 deck markers, 12 routing markers (8 M2 shorts, LVS failed)
+     - 14,844
+     - eco.rst
+   * - ECO B, hold repaired before the route (commit cab0623)
+     - sign-off
+     - +19.0
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 4 deck markers, 106 routing markers, 1 short (LVS failed)
+     - 14,848
      - eco.rst
