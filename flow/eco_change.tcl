@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+set ::eco_flow_dir [file normalize [file dirname [info script]]]
 source [file join [file dirname [info script]] timing.tcl]
 set_thread_count $threads
 
@@ -65,10 +66,11 @@ proc route_changed {folder name} {
 }
 
 # The router sweeps the whole die however small the change, at about the cost of a full route. Every routed net
-# that the change left alone therefore becomes a special net for the route, with its wires copied as special
-# wires, so the router works on the changed nets only and keeps off the rest. The stored pin access of the start
-# database is cleared first: the router writes it again for every instance, and stale entries stop it there.
+# that the change left alone therefore becomes a special net for the route, with its wires and patches copied as
+# special wires, so the router works on the changed nets only and keeps off the rest. The stored pin access of the
+# start database is cleared first: the router writes it again for every instance, and stale entries stop it there.
 proc hold_routes {} {
+  global folder
   set block [ord::get_db_block]
   set indices {}
   foreach inst [$block getInsts] {
@@ -88,8 +90,27 @@ proc hold_routes {} {
     }
   }
 
+  # The path walk below does not give a wire's patches (RECT), so they are read from the DEF of the database. Held
+  # copies without them had left 49 spacing markers on ECO A, each between a rerouted wire and a held net's patch
+  # that the router could not see.
+  set def $folder/reports/held.def
+  write_def $def
+  set patches {}
+  foreach line [split [exec python3 [file join $::eco_flow_dir def_patches.py] $def 2>@1] \n] {
+    if {[llength $line] == 6} {
+      lassign $line name layer x1 y1 x2 y2
+      dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+    } elseif {![string match "def_patches: * patches" $line]} {
+      error "eco: unread line from def_patches.py: $line"
+    }
+  }
+  file delete $def
+  set tech [ord::get_db_tech]
+  set patched 0
+
   # the nets to route reach as far as their guides; a routed net with a shape within a micron of those is routed
-  # again as well, since the path walk below does not give a wire's patches and the router would not see them
+  # again as well: holding only the untouched nets and routing the changed ones alone left M2 shorts where the
+  # router set a changed net's via on a held wire beside a new cell's pin
   set micron [$block getDbUnitsPerMicron]
   set tile [expr {2 * $micron}]
   set near_tiles {}
@@ -150,6 +171,18 @@ proc hold_routes {} {
       incr released
       continue
     }
+    set name [string map {\\ {}} [$net getName]]
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x1 y1 x2 y2
+        # the router reads a special box of odd width and odd length as an error; one unit more keeps it clear
+        if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+          incr x2
+        }
+        lappend boxes [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+        incr patched
+      }
+    }
     # a special wire of shape NONE is read by the router as extended by half its width at both ends, beyond the
     # path shape that already holds the extension; a rerouted wire then ended beside a held wire's true end, in
     # breach of the corner and end-of-line rules, so the copies take a shape type that the router reads as drawn
@@ -169,7 +202,7 @@ proc hold_routes {} {
     lappend held $net $swire $wire
   }
   puts "eco: $released routed nets near the change routed again"
-  puts "eco: [expr {[llength $held] / 3}] routed nets held for the detailed route"
+  puts "eco: [expr {[llength $held] / 3}] routed nets held for the detailed route, with $patched patches"
   return $held
 }
 

@@ -60,7 +60,7 @@ $(B)/$(1)/1_change.odb: $(B)/$(1)/change.inputs
 	  THREADS=$$(ECO_THREADS) openroad -exit -no_init flow/eco_change.tcl)
 	@sed 's/^/$(1) change: /' $(B)/$(1)/reports/change.txt
 
-$(B)/$(1)/route.inputs: $(B)/$(1)/1_change.odb flow/eco_change.tcl flow/timing.tcl $(SETTINGS) \
+$(B)/$(1)/route.inputs: $(B)/$(1)/1_change.odb flow/eco_change.tcl flow/def_patches.py flow/timing.tcl $(SETTINGS) \
   $(wildcard constraints/*.sdc) FORCE
 	$$(stamp)
 
