@@ -124,7 +124,9 @@ ECO B adds one crossing, the walker's hold level into hclk through a
 two-stage synchronizer. The reset rules are those of the base revision,
 with one addition: after ``hresetn`` alone, HOLD sets again if the walker
 is still held. ECO B's five new registers are spliced into the nearest
-existing chains, and each chain that takes one grows by one register.
+existing chains of their clocks: clk chain 12 grows from 902 to 903
+registers and the hclk chain 15 from 411 to 415 (15 clk chains of 902 or
+903 registers and one hclk chain in every revision).
 
 Views
 -----

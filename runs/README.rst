@@ -180,3 +180,21 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 4 deck markers, 106 routing markers, 1 short (LVS failed)
      - 14,848
      - eco.rst
+   * - ECO A, held copies with patches and near nets routed again (commit 3e356cb)
+     - sign-off
+     - +18.9
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,844
+     - eco.rst
+   * - ECO B on that database, port-buffer fix (commit 3e356cb)
+     - sign-off
+     - +18.9
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,848
+     - eco.rst

@@ -6,10 +6,9 @@ flow/eco_change.tcl with the recipes eco/eco_a/change.tcl and
 eco/eco_b/change.tcl) on the routed database of the closing run
 (closure.rst), the database that ``make`` rebuilds at the netlist freeze.
 ECO B starts from ECO A's final database. The runs recorded here ran at
-eight threads. The flow files of commit cab0623 are those of commit f8d001d
-for the layout of a change, and commit 7f4f660 changes only how a copied
-cone reads an input port (ECO B below); each run below names the commit
-whose flow files made it.
+eight threads; each names the commit whose flow files made it. The runs of
+commit 3e356cb are the current ones; the earlier runs are kept under
+"What failed on the way".
 
 How a change is made
 --------------------
@@ -39,13 +38,14 @@ times the change's endpoints on placement estimates (both corners loaded)
 and, where hold is under 15 ps, the margin that the base's global route
 keeps, puts a buffer in front of the endpoint and legalizes it the same way.
 The detailed route holds every routed net that the change left alone: its
-wires are copied as special wires of a shape that the router reads as
-drawn, its own wires are detached, and the net is marked special, so the
-router routes the changed nets only and keeps off the rest. A net with a
-wire within a micron of a changed net's guides is routed again with it,
-because the copies leave out the wires' patches. The held wires and guides
-are given back after the route, and the routed database is written before
-it is extracted, by a session of its own.
+wires and patches are copied as special wires of a shape that the router
+reads as drawn, its own wires are detached, and the net is marked special,
+so the router routes the changed nets and keeps off the rest. The path walk
+of a wire does not give its patches, so flow/def_patches.py reads them from
+the database's DEF. A net with a wire within a micron of a changed net's
+guides is routed again with it. The held wires and guides are given back
+after the route, and the routed database is written before it is
+extracted, by a session of its own.
 
 What failed on the way
 ----------------------
@@ -81,14 +81,32 @@ What failed on the way
   jasmine_csid_eco_a: 26 passed; failed: drc, lvs; open: routing``, where
   ``drc`` failed only because nothing failed under its pending row. The
   cause of the shorts was not found, so the flow went back to routing the
-  near nets again (commit cab0623). The figures that runs/signoff.csv holds
-  for ``jasmine_csid_eco_a`` come from that run, the last one recorded.
+  near nets again (commit cab0623).
+- Markers of ECO B's run of commit cab0623 (which carry ECO A's) were read
+  against the DEF of its routed database: all eight end-of-line spacing
+  markers, two of the M4 corner-spacing markers and the M4 short. At each
+  one, a patch (a short RECT that the router adds at a via or a line end)
+  of one of the two nets lies on the marker's layer within 0.15 um, and the
+  other net's wire or via stands at end-of-line or corner spacing from it,
+  or on it. The held copies left the patches out, so the router could not
+  see them. The other markers were not read one by one; that the next run
+  left none supports the same cause for them. The shorts of commit 57d7673
+  were of another kind: in the five read in full, a changed net's via
+  stood on a held M2 wire, where the near nets were no longer routed again. Commit 3e356cb therefore
+  holds the patches and keeps routing the near nets again; its runs are
+  below.
 - ECO B's first route found hold −24.1 ps at its endpoints, and its repair
   branch ran a second route in the same session. Its incremental global
   route, on a database whose held nets had lost their guides, left 7,760 nets
   without wires. With the guides kept, the second route stopped on DRT-0218,
   a released net whose guide no longer covered a pin. Hold is now repaired
   before the single route.
+- ECO B's run of commit cab0623 (on ECO A's f8d001d database) ended
+  ``SIGNOFF FAIL jasmine_csid_eco_b: 25 passed; failed: routing, drc, lvs,
+  electrical``: 106 routing markers (49 of them ECO A's) and 4 M4.S.2 deck
+  markers of the same kind, one M4 short between a rerouted via and a held
+  patch, and ``ahb_hwdata[2]`` read by a copied gate ahead of its input
+  buffer. Commit 7f4f660 connects such a cone to the buffer's output.
 - A check of the rerouted area with the router's own checker
   (``drt::check_drc`` on 110 x 131 um) needed more than 47 GB and was killed
   by the kernel twice, so the flow has no own check of it; sign-off's
@@ -107,23 +125,24 @@ with the same SHA-256 both times.
 ECO A
 -----
 
-``make eco-a`` at eight threads (flow files of commit f8d001d), sign-off by
-``signoff run signoff/jasmine_csid_eco_a.toml --record``:
+``make eco-a`` at eight threads (flow files of commit 3e356cb), sign-off by
+``make eco-a-signoff`` (``signoff run signoff/jasmine_csid_eco_a.toml
+--record``, then the own checks):
 
 .. code-block:: text
 
-   SIGNOFF OPEN jasmine_csid_eco_a (not signed off): 27 passed; open: routing, drc
-   fail rules/Corner_Spacing/M2: 21, rules/Corner_Spacing/M4: 11,
-        rules/Lef58EolKeepOut/M4: 12, rules/Lef58SpacingEndOfLine/M4: 4,
-        rules/Metal_Spacing/M4: 1
-   fail rule/M4.S.2: 2 at (157.39, 14.56), (157.35, 14.56)
+   SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  routing      6 of 6 items passed
+   PASS  drc          4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
 
-The run was OPEN rather than FAIL because the pending rows of the earlier
-run still stood; its markers are those that signoff/pending now names.
-Every marker lies in the lanes' rerouted area (x 114 to 178 um, and one at
-x 73 um). Equivalence against the resynthesized patched RTL, the frozen
-check, bench, gate simulation, coverage, mutants, LVS, timing, power, IR,
-clocks and the SDC checks pass.
+The first sign-off run of this database ended ``SIGNOFF FAIL ... failed:
+routing, drc`` only because nothing failed under the pending rows of the
+f8d001d run any more: 0 routing markers and 0 DRC deck markers. With the
+rows removed, the run above signed it off. Sign-off counted 1,730 nets
+rerouted against the base's database.
 
 .. list-table::
    :header-rows: 1
@@ -135,67 +154,76 @@ clocks and the SDC checks pass.
      - 56, 0, 0, 0
      - added 200, moved 1,119 (1% of the start)
    * - nets routed by the change (flow)
-     - 3,746 (88 changed and 3,658 near)
+     - 3,746 (88 changed and 3,658 near), with 173,647 held patches
      -
    * - router markers at the end of the route
-     - 0
+     - 0 (1,704 after the first pass)
      - 0
    * - sign-off routing markers, DRC deck markers
-     - 49, 2
+     - 0, 0 (49 and 2 at commit f8d001d)
      - 0
    * - change stage, route stage, finish
-     - 33 s, 1,216 s, 68 s
+     - 33 s, 1,099 s, 63 s
      -
    * - setup WNS func SS / TT / FF (ps)
-     - +19.0 / +169.4 / +244.9
+     - +18.9 / +169.8 / +244.8
      - ≥ 0
    * - setup WNS shift SS / TT / FF (ps)
      - +408.7 / +554.5 / +632.7
      - ≥ 0
-   * - hold WNS func SS / TT / FF (ps)
-     - +8.8 / +8.4 / +3.1
+   * - hold WNS SS / TT / FF (ps), both modes
+     - +8.6 / +8.8 / +3.2
      - ≥ 0
-   * - p-stage setup slack at SS
-     - 159.3 ps (160.9 in the base)
+   * - p-stage setup slack at SS (flow's report)
+     - 158.1 ps (160.9 in the base)
      - ≥ 100 ps
-   * - static IR drop, power at TT on the workload
-     - pass (under 3%), 110.8 mW
+   * - static IR drop VDD / VSS, power at TT on the workload
+     - 2.12% / 2.96%, 110.8 mW
      - 3%
+   * - coverage lines / branches, mutants all / control
+     - 97.7% / 95.0%, 96.7% / 90.0%
+     - 90%, 85% / 70%
    * - peak memory, route stage and sign-off
-     - 17 GB, 22 to 27 GB (whole machine)
+     - 17 GB (run of commit f8d001d, not measured again), 22 to 27 GB
+       (whole machine)
      - 47 GB on the machine
 
-The timing figures are the flow's report of the same database, one session
-a mode and corner. The own checks on ECO A's final database passed: scan
-shift through all 16 chains with 0 mismatches, check_targets 4 of 4 (12.04%
-SLVT), check_floorplan 9 of 9 and the four-state reset run on the patched
-RTL. The views (GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF per
-corner, SDC per mode) were written.
+The figures are sign-off's, except the route figures and the p-stage slack,
+which are the flow's. The worst setup path at SS is
+``u_lane[1].u_mac_lane.im_re_high[1]`` to ``term_im[24]``; the worst hold
+endpoint at FF is ``u_lane[2].u_mac_lane.params[16]/SI`` from
+``lane_vec_user[39]``, as in the base. The own checks on ECO A's final
+database passed: scan shift through all 16 chains with 0 mismatches,
+check_targets 4 of 4 (12.04% SLVT), check_floorplan 9 of 9 and the
+four-state reset run on the patched RTL. The views (GDS, netlist, LEF,
+Liberty at SS, TT and FF, SPEF per corner, SDC per mode) were written,
+one session a corner.
 
 ECO B
 -----
 
-``make eco-b`` at eight threads on ECO A's final database (flow files of
-commit cab0623), sign-off by
-``signoff run signoff/jasmine_csid_eco_b.toml --record``:
+``make eco-b`` at eight threads on ECO A's signed-off database (flow files
+of commit 3e356cb), sign-off by ``make eco-b-signoff``:
 
 .. code-block:: text
 
-   SIGNOFF FAIL jasmine_csid_eco_b (not signed off): 25 passed;
-        failed: routing, drc, lvs, electrical
-   fail routing: 106 markers (M2 corner spacing 41, end-of-line keep-out 6;
-        M3 end-of-line keep-out 3; M4 corner spacing 14, end-of-line keep-out
-        30, end-of-line 8, spacing 2; M5 corner spacing 1; M4 short 1)
-   fail rule/M4.S.2: 4, at (157.39, 14.56), (157.35, 14.56), (133.22, 99.76) and 1 more
-   fail lvs shorts: _076686_ to net17263 (M4 at 122.536, 84.348 um)
-   fail electrical port_buffers: ahb_hwdata[2] meets logic with no buffer
+   SIGNOFF PASS jasmine_csid_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  routing      6 of 6 items passed
+   PASS  drc          4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       7 of 7 items passed
 
 The change stage made the change with 28 cells (five registers), none
 removed or moved, 59 nets to route; the random simulation agreed on four
-changed registers, five new ones and two ports. The route stage timed the
-19 endpoints at −15.5 ps of hold on placement estimates, put three
+changed registers, five new ones and two ports. The copied cone of the HOLD
+clear now reads ``ahb_hwdata[2]`` behind its input buffer (commit 7f4f660),
+which the earlier run had failed at ``electrical``. The route stage timed
+the 19 endpoints at −15.5 ps of hold on placement estimates, put three
 ``BUFx2`` hold buffers in front of them (+15.2 ps), and routed once:
-+11.5 ps of hold at the endpoints after extraction.
++11.2 ps of hold at the endpoints after extraction. A first start of this
+route beside ECO A's sign-off run took the machine to its 47 GB and was
+stopped by the kernel; the route above ran alone.
 
 .. list-table::
    :header-rows: 1
@@ -207,57 +235,47 @@ changed registers, five new ones and two ports. The route stage timed the
      - 31 (28 and three hold buffers), 0, 0, 0
      - added 200, moved 1,119 (1% of the start)
    * - nets routed by the change (flow)
-     - 7,696 (62 changed and 7,634 near)
+     - 8,044 (62 changed and 7,982 near), with 166,185 held patches
      -
    * - router markers at the end of the route
-     - 0
+     - 0 (3,093 after the first pass)
      - 0
    * - sign-off routing markers, DRC deck markers
-     - 106 (49 of them ECO A's), 4
+     - 0, 0 (106 and 4 at commit cab0623)
      - 0
    * - change stage, route stage, finish
-     - 29 s, 1,270 s, 55 s
+     - 29 s, 1,424 s, 51 s
      -
    * - setup WNS func SS / TT / FF (ps)
-     - +19.0 / +168.9 / +244.7
+     - +18.9 / +168.8 / +244.5
      - ≥ 0
    * - setup WNS shift SS / TT / FF (ps)
-     - +407.3 / +553.9 / +633.4
+     - +407.4 / +553.6 / +632.9
      - ≥ 0
-   * - hold WNS func SS / TT / FF (ps)
-     - +9.0 / +8.3 / +3.2
+   * - hold WNS SS / TT / FF (ps), both modes
+     - +8.5 / +8.3 / +3.2
      - ≥ 0
-   * - hold at the change's endpoints: placed, repaired, routed (ps)
-     - −15.5, +15.2, +11.5
+   * - hold at the change's endpoints: placed, repaired, routed (ps, flow)
+     - −15.5, +15.2, +11.2
      - ≥ 0
-   * - p-stage setup slack at SS
-     - 159.5 ps
+   * - p-stage setup slack at SS (flow's report)
+     - 159.3 ps
      - ≥ 100 ps
+   * - static IR drop VDD / VSS, power at TT on the workload
+     - 2.12% / 2.96%, 110.8 mW
+     - 3%
+   * - coverage lines / branches, mutants all / control
+     - 97.8% / 95.3%, 96.7% / 90.0%
+     - 90%, 85% / 70%
 
-The timing figures are the flow's report of the same database, one session
-a mode and corner. The routing markers include ECO A's 49, which
-ECO B's start database carries; the rest lie where ECO B's 7,696 rerouted
-nets meet held ones, across the die, since ECO B's changed nets run from
-the walker to the AHB block. The single short, on M4 between a rerouted near
-net (``_076686_``) and a held one (``net17263``), was not diagnosed. The port-buffer failure is the
-recipe's: the copied cone of the HOLD clear read ``ahb_hwdata[2]`` ahead of
-its input buffer. Commit 7f4f660 connects such a cone to the buffer's
-output; it was tried on the change stage alone (the port keeps only its
-buffer, the random simulation agrees, 28 cells), and ECO B was not routed
-or signed off again.
+The figures are sign-off's, except the route figures and the p-stage slack,
+which are the flow's. Sign-off counted 3,573 nets rerouted against ECO A's
+database. Equivalence against the resynthesized patched RTL (both patches),
+bench (12 runs), gate simulation and crossings pass as well.
 
-Equivalence against the resynthesized patched RTL (both patches), the
-frozen check (31 cells added, none moved, 0 changes to ports, clock tree,
-placement, pins and outline), bench (12 runs), coverage (97.8% lines, 95.3%
-branches), mutants (96.7%, control 90.0%), gate simulation, crossings,
-timing in both modes at every corner, clocks, power (110.8 mW) and IR drop
-(2.12% VDD, 2.96% VSS) pass. Sign-off counted 3,469 nets rerouted against
-ECO A's database.
-
-The own checks on ECO B's final database passed: scan shift through all 16
-chains with 0 mismatches (chain 12 grew from 902 to 903 registers and the
-hclk chain 15 from 411 to 415), check_targets 4 of 4 (12.04% SLVT),
-check_floorplan 9 of 9 and the four-state reset run on the patched RTL.
-They ran by hand, with the commands of ``make eco-b-checks``, because after
-commit 7f4f660 make would first have made both revisions again. The views
-were written.
+The own checks on ECO B's final database passed, run by
+``make eco-b-signoff`` after the command: scan shift through all 16 chains
+with 0 mismatches (chain 12 grew from 902 to 903 registers and the hclk
+chain 15 from 411 to 415), check_targets 4 of 4 (12.04% SLVT),
+check_floorplan 9 of 9 and the four-state reset run on the patched RTL. The
+views were written, one session a corner.
