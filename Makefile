@@ -105,8 +105,9 @@ signoff-base: backend
 	flock $(B)/four_state.lock bash scripts/four_state.sh || status=1; \
 	exit $$status
 
-# release: the base, then ECO A on it and ECO B on ECO A, each with its views, sign-off and own checks; a revision's
-# sign-off runs beside the next revision's layout, and every target runs even when another has failed
+# release: the base, then ECO A on it and ECO B on ECO A, each with its views, sign-off and own checks; the sign-off
+# runs and the ECO routes take one lock, since two of them do not fit the machine's memory together, and the rest
+# (ECO synthesis, finish, views, own checks) runs beside them; every target runs even when another has failed
 signoff: backend
 	$(MAKE) -k -j 2 signoff-base eco-a-signoff eco-b-signoff
 

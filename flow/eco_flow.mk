@@ -64,8 +64,10 @@ $(B)/$(1)/route.inputs: $(B)/$(1)/1_change.odb flow/eco_change.tcl flow/def_patc
   $(wildcard constraints/*.sdc) FORCE
 	$$(stamp)
 
+# the route (up to 24 GB) takes the sign-off runs' lock: beside a sign-off run (22 to 27 GB) it took the machine's
+# 47 GB and was stopped by the kernel
 $(B)/$(1)/5_eco.odb: $(B)/$(1)/route.inputs
-	$$(call run,$(1)_route,env STAGE=route ECO=$(1) THREADS=$$(ECO_THREADS) \
+	$$(call run,$(1)_route,flock $(B)/signoff.lock env STAGE=route ECO=$(1) THREADS=$$(ECO_THREADS) \
 	  openroad -exit -no_init flow/eco_change.tcl)
 	@sed 's/^/$(1) route: /' $(B)/$(1)/reports/route.txt
 
