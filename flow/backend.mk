@@ -1,6 +1,9 @@
 # the back end runs at a fixed thread count so that its results repeat
 BACKEND_THREADS := 8
 BACKEND_OPENROAD := env THREADS=$(BACKEND_THREADS) openroad -exit -no_init
+# The detailed route runs alone on the machine and takes most of the back end's time, so it gets fourteen threads.
+# At fourteen threads it wrote the same database, bit for bit, as at eight (runs/closure.rst), in about half the time.
+ROUTE_THREADS := 14
 MODES := func shift
 CORNERS := slow typical fast
 VIEWS := $(B)/views/$(DESIGN).lef $(foreach corner,$(CORNERS),$(B)/views/$(DESIGN)_$(corner).lib)
@@ -51,7 +54,7 @@ $(B)/route.inputs: $(B)/5_grt.odb flow/route.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(B)/5_route.odb: $(B)/route.inputs
-	$(call run,route,$(BACKEND_OPENROAD) flow/route.tcl)
+	$(call run,route,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init flow/route.tcl)
 	@sed 's/^/route: /' $(B)/reports/route.txt
 
 $(B)/reports/route_timing.txt: $(B)/5_route.odb flow/report.tcl flow/summary.tcl $(SETTINGS) $(wildcard constraints/*.sdc)

@@ -173,6 +173,16 @@ buffers; most of the time saved in detailed routing went there.
      - 29,004
      - 7,397 s
 
+The detailed route now runs at fourteen threads (flow/backend.mk,
+``ROUTE_THREADS``), since it runs alone on the machine. On the closing run's
+global-routed database (``5_grt.odb``) it passed through the same markers at
+every step (29,004, 3,619, 2,495, 113, 6, 3, 3 and 0) and wrote a
+``5_route.odb`` with the same SHA-256 as the closing run's at eight threads
+(b9c809fa...), and a SPEF that differs only in its date line. The stage took
+3,763 s against 7,397 s, with a peak of 39.9 GB against about 36 GB. A whole
+``make signoff`` of the base at fourteen threads has not been run; from the
+closing run's stage times it would take about 3.1 hours instead of 4.1.
+
 Static IR drop
 --------------
 
