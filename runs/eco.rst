@@ -122,6 +122,13 @@ the memory. Its ``synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``,
 closing run's. ECO A's route, run twice on the same inputs, wrote a database
 with the same SHA-256 both times.
 
+ECO A's route, run again at fourteen threads on the same change database,
+passed through the same markers (1,704, 250, 142, 6, 1, 1, 0) and wrote a
+``5_eco.odb`` with the same SHA-256 as at eight threads (a17281b3...), in
+678 s against 1,099 s, with a peak of 21.5 GB. The ECO routes therefore run
+at fourteen threads (``ECO_ROUTE_THREADS``); ECO B's route was not run
+again at that count.
+
 ECO A
 -----
 
