@@ -67,7 +67,7 @@ $(B)/$(1)/route.inputs: $(B)/$(1)/1_change.odb flow/eco_change.tcl flow/def_patc
 	$$(stamp)
 
 # the route (up to 24 GB) takes the sign-off runs' lock: beside a sign-off run (22 to 27 GB) it took the machine's
-# 47 GB and was stopped by the kernel
+# 47 GB and was stopped by the kernel; the time that the log gives for the route includes any wait for the lock
 $(B)/$(1)/5_eco.odb: $(B)/$(1)/route.inputs
 	$$(call run,$(1)_route,flock $(B)/signoff.lock env STAGE=route ECO=$(1) THREADS=$$(ECO_ROUTE_THREADS) \
 	  openroad -exit -no_init flow/eco_change.tcl)
