@@ -1,6 +1,6 @@
 # engineering change revisions, each made on the routed database of the one before it
 ECO_THREADS ?= $(BACKEND_THREADS)
-# ECO A's route at fourteen threads wrote the same database, bit for bit, as at eight, in 678 s against 1,099 s
+# ECO A's and ECO B's routes at fourteen threads wrote the same databases, bit for bit, as at eight, in about 60% of the time
 ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 ECO_A_START ?= $(B)/6_final.odb
 ECO_B_START ?= $(B)/eco_a/6_final.odb
@@ -66,7 +66,7 @@ $(B)/$(1)/route.inputs: $(B)/$(1)/1_change.odb flow/eco_change.tcl flow/def_patc
   $(wildcard constraints/*.sdc) FORCE
 	$$(stamp)
 
-# the route (up to 24 GB) takes the sign-off runs' lock: beside a sign-off run (22 to 27 GB) it took the machine's
+# the route (up to 27 GB) takes the sign-off runs' lock: beside a sign-off run (22 to 27 GB) it took the machine's
 # 47 GB and was stopped by the kernel; the time that the log gives for the route includes any wait for the lock
 $(B)/$(1)/5_eco.odb: $(B)/$(1)/route.inputs
 	$$(call run,$(1)_route,flock $(B)/signoff.lock env STAGE=route ECO=$(1) THREADS=$$(ECO_ROUTE_THREADS) \

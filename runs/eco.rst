@@ -125,9 +125,10 @@ with the same SHA-256 both times.
 ECO A's route, run again at fourteen threads on the same change database,
 passed through the same markers (1,704, 250, 142, 6, 1, 1, 0) and wrote a
 ``5_eco.odb`` with the same SHA-256 as at eight threads (a17281b3...), in
-678 s against 1,099 s, with a peak of 21.5 GB. The ECO routes therefore run
-at fourteen threads (``ECO_ROUTE_THREADS``); ECO B's route was not run
-again at that count.
+678 s against 1,099 s, with a peak of 21.5 GB. ECO B's route at fourteen
+threads did the same (3,093, 366, 210, 11, 3, 2, 2, 0 markers; c0558452...)
+in 853 s against 1,424 s, with a router peak of 27.1 GB. The ECO routes
+therefore run at fourteen threads (``ECO_ROUTE_THREADS``).
 
 ECO A
 -----
