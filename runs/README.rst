@@ -198,3 +198,30 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 deck markers, 0 routing markers; SIGNOFF PASS
      - 14,848
      - eco.rst
+   * - release 1.0, base (clean clone of commit 82d835c, one ``make signoff``)
+     - sign-off
+     - +18.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,836
+     - release.rst
+   * - release 1.0, ECO A (same run)
+     - sign-off
+     - +18.9
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,844
+     - release.rst
+   * - release 1.0, ECO B (same run)
+     - sign-off
+     - +18.9
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,848
+     - release.rst

@@ -179,9 +179,11 @@ global-routed database (``5_grt.odb``) it passed through the same markers at
 every step (29,004, 3,619, 2,495, 113, 6, 3, 3 and 0) and wrote a
 ``5_route.odb`` with the same SHA-256 as the closing run's at eight threads
 (b9c809fa...), and a SPEF that differs only in its date line. The stage took
-3,763 s against 7,397 s, with a peak of 39.9 GB against about 36 GB. A whole
-``make signoff`` of the base at fourteen threads has not been run; from the
-closing run's stage times it would take about 3.1 hours instead of 4.1.
+3,763 s against 7,397 s, with a peak of 39.9 GB against about 36 GB. The
+release run (release.rst), a whole ``make signoff`` on a clean clone of
+commit 82d835c, routed the base in 3,761 s to the same database and took
+about 2 h 35 min from synthesis to the end of the base's own checks, against
+about 4.1 hours in the closing run.
 
 Static IR drop
 --------------

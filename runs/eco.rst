@@ -130,6 +130,13 @@ threads did the same (3,093, 366, 210, 11, 3, 2, 2, 0 markers; c0558452...)
 in 853 s against 1,424 s, with a router peak of 27.1 GB. The ECO routes
 therefore run at fourteen threads (``ECO_ROUTE_THREADS``).
 
+The release run (release.rst), a clean clone of commit 82d835c built from
+an empty folder by one ``make signoff``, wrote both revisions' ``5_eco.odb``
+and ``6_final.odb`` with the same SHA-256 as the signed-off runs below, and
+signed off both again (``SIGNOFF PASS``, 28 passed each, with ``lock`` not
+applicable in that clone). ECO A's route took about 700 s there once it had
+the lock, ECO B's 866 s.
+
 ECO A
 -----
 

@@ -1,0 +1,162 @@
+Release 1.0 run
+===============
+
+Release 1.0 is commit 82d835c. One ``make signoff`` on a clean clone of that
+commit, with an empty build folder and the machine otherwise idle, built and
+signed off the base, ECO A and ECO B, their views and their own checks. It
+ended ``make signoff rc=0`` after 13,754 s (3 h 49 min).
+
+The run
+-------
+
+``make signoff`` builds the base to GDS and views, then runs
+``make -k -j 2 signoff-base eco-a-signoff eco-b-signoff``: the base's
+sign-off and own checks, ECO A on the base's final database and ECO B on
+ECO A's, each with its views, its sign-off (``--record``) and its own checks.
+The ECO routes and the three sign-off runs take turns on one lock, since two
+of them side by side need more than the machine's 47 GB; the ECO synthesis,
+change, finish and view steps run beside them. The machine's peak use over
+the whole run was 40.7 GB, during the base's detailed route.
+
+.. code-block:: text
+
+   SIGNOFF PASS jasmine_csid: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   make signoff rc=0 elapsed=13754 s
+
+Each revision's own checks passed on its final database: scan shift through
+all 16 chains with 0 mismatches (``SCAN SHIFT PASS``), targets 4 of 4
+(``check_targets: 4 passed, 0 failed``), floorplan 9 of 9
+(``check_floorplan: 9 passed, 0 failed``) and the four-state reset run
+(``FOUR STATE PASS``). The figures that ``--record`` wrote to
+runs/signoff.csv were the same as the committed ones, for all three
+revisions, so the file did not change.
+
+The clone was made outside the project's working area, where sign-off finds
+no locked limits to compare, so its ``lock`` check was not applicable. The
+lock check was run on the working checkout of the same commit
+(``signoff run signoff/jasmine_csid*.toml --only lock``, one run for each of
+the three configurations) and passed for all three; CI, which runs the
+lock check, passed on the same commit in 1,093 s.
+
+Stage times
+-----------
+
+Wall times from the run's log. The base stages ran one after another; the
+ECO steps overlapped as described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 172 s
+   * - floorplan, power grid
+     - 4 s, 57 s
+   * - global placement with scan (4 threads)
+     - 814 s
+   * - placement
+     - 281 s
+   * - clock tree
+     - 372 s
+   * - global route
+     - 1,657 s
+   * - detailed route (14 threads)
+     - 3,761 s, 0 violations
+   * - ECO stage (no repair needed), finish, views (three corners)
+     - 1 s, 59 s, 252 s
+   * - base sign-off, then own checks
+     - about 21 min (22:41 to 23:02), then about 3 min
+   * - base, start to the end of its own checks
+     - about 2 h 35 min (9,300 s)
+   * - ECO A: synthesis, change, route (with its wait for the lock), finish,
+       views
+     - 176 s, 28 s, 1,901 s (about 700 s after the base sign-off
+       freed the lock), 59 s, 283 s
+   * - ECO B: synthesis, change, route, finish, views
+     - 169 s, 28 s, 866 s, 52 s, 287 s
+   * - ECO A sign-off, ECO B sign-off
+     - about 24 min each
+   * - whole run
+     - 13,754 s (3 h 49 min)
+
+Reproducibility
+---------------
+
+Every database of the run had the same SHA-256 as the one that was signed
+off earlier from the development build folder: ``synth.v``,
+``2_floorplan.odb``, ``3_pdn.odb``, ``3_gpl.odb``, ``4_place.odb``,
+``5_cts.odb``, ``5_route.odb`` (b9c809fa...), ``6_final.odb`` (5dc4eb64...),
+ECO A's ``5_eco.odb`` (a17281b3...) and ``6_final.odb`` (ba7e61f8...), and
+ECO B's ``5_eco.odb`` (c0558452...) and ``6_final.odb`` (bd10e74e...). The
+GDS files differ in their bytes, since a GDS stream holds the time it was
+written; they were not compared by layer.
+
+Results
+-------
+
+Figures are sign-off's unless the flow's report is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO A
+     - ECO B
+   * - setup WNS func SS / TT / FF (ps)
+     - +18.7 / +169.3 / +245.1
+     - +18.9 / +169.8 / +244.8
+     - +18.9 / +168.8 / +244.5
+   * - setup WNS shift SS / TT / FF (ps)
+     - +408.7 / +554.5 / +632.7
+     - +408.7 / +554.5 / +632.7
+     - +407.4 / +553.6 / +632.9
+   * - setup and hold TNS, every mode and corner
+     - 0
+     - 0
+     - 0
+   * - hold WNS SS / TT / FF (ps), both modes
+     - +7.5 / +7.9 / +4.6
+     - +8.6 / +8.8 / +3.2
+     - +8.5 / +8.3 / +3.2
+   * - port registers against the mean clk arrival at SS (ps), flow's
+       report: west, east, scan
+     - −7.7/+14.8, −5.2/+18.1, −13.8/+19.7
+     - −8.0/+14.6, −5.2/+17.9, −13.6/+19.4
+     - −7.8/+18.5, −5.5/+18.8, −13.9/+19.6
+   * - static IR drop VDD / VSS
+     - 2.12% / 2.96%
+     - 2.12% / 2.96%
+     - 2.12% / 2.96%
+   * - power at TT on the workload
+     - 110.8 mW
+     - 110.8 mW
+     - 110.8 mW
+   * - routing markers, DRC deck markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+     - 0, 0, clean
+   * - p-stage setup slack at SS, flow's report
+     - 160.9 ps
+     - 158.1 ps
+     - 159.3 ps
+   * - cells: synthesized, in the layout (taps and fill aside)
+     - 91,975, 111,909
+     - 92,124, 111,965
+     - 91,668, 111,996
+   * - cells added, removed, resized, moved (limits 200 added, 1,119 moved)
+     - –
+     - 56, 0, 0, 0
+     - 31, 0, 0, 0
+   * - nets routed by the change (flow)
+     - –
+     - 3,746
+     - 8,044
+
+The port-register offsets are the flow's, from each revision's last report
+(the base's route report, the ECOs' eco_timing.txt). The views (GDS, Verilog netlist, LEF abstract,
+Liberty at SS, TT and FF, SPEF at each corner, the SDC of each mode) were
+built for all three revisions; none is committed.
