@@ -77,7 +77,7 @@ on the RTL as yosys-slang flattens it, which the mutation check uses. The
 sign-off's figures from the same runs are a vector spacing of 60 cycles at
 4 lanes and a descriptor latency of 6 cycles.
 
-.. list-table::
+.. list-table:: Base revision, release 1.0 run (commit 82d835c)
    :header-rows: 1
 
    * - Check
@@ -85,35 +85,40 @@ sign-off's figures from the same runs are a vector spacing of 60 cycles at
      - Result
    * - line coverage
      - 90%
-     - 97.6%
+     - 97.6% (1,382 of 1,416)
    * - branch coverage
      - 90%
-     - 94.8%
+     - 94.9% (665 of 701)
    * - mutants caught, all modules
      - 85%
-     - 96.7%
+     - 96.7% (29 of 30; 2 more proved equivalent, 1 set aside)
    * - mutants caught, control logic
      - 70%
-     - 85.0%
+     - 90.0% (18 of 20)
 
-The four mutants that survived change no port in any zero-delay
-simulation, so no test of the RTL can catch them:
+Three mutants of that run's draw survived. By the reasoning in the table,
+each changes no port in any zero-delay simulation, so no test of the RTL
+can catch it; this is argued from the RTL, not proved by a tool. A fourth, listed
+last, survived in an earlier draw and is not in the current one.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - clock inverted at one job-queue entry gate of the parser
+   * - clock inverted at one job-queue entry gate of the parser (survivor
+       11, all modules)
      - the entry then loads half a cycle early from inputs that are already
        stable; only static timing sees it
    * - ``sum_last`` stuck at 1 in the write enable of lane weight 16
+       (survivor 99, control)
      - the weight is rewritten in every cycle of its sum and its last write
        is the finished value, which the egress reads only after it
-   * - reset lost on ``tap_head`` of beam-bank queue 9
+   * - reset lost on ``tap_head`` of beam-bank queue 9 (survivor 103,
+       control)
      - the first write of every report restarts ``tap_head`` before any pop
        uses it, so the reset is redundant
-   * - ``|cmd_queue`` stuck at 1 in the command sender
+   * - ``|cmd_queue`` stuck at 1 in the command sender (earlier draw)
      - the sender then runs empty handshakes that carry no command, which
        delay a later command by a few cycles and change nothing else
 
