@@ -193,7 +193,8 @@ the rounding gives ⌊(PP_HI + PP_LO + 1024)/2048⌋ for every product of the tw
 tables, ties round up and the largest product (2^22) gives 2048 with no
 carry out. The ECO B patch fixes E1 to E4, E6, E7 and E10, and the table
 names the testbench run that shows each fix, by its test name within
-``+test=``. E5 and E8 stay open. E9 is fixed in the specification.
+``+test=``. E9 is fixed in the specification. E5 and E8 were left open in
+the first release of the changes and are fixed by the amendment below.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +245,13 @@ names the testbench run that shows each fix, by its test name within
        backpressure, and the release flush then drops the unsent vectors of
        earlier good reports.
      - medium
-     - open: a flush that ends a hold still drops the unsent vectors of
-       earlier reports while ``vec_tready`` is low, and changing the flush
-       is beyond the size of the change. Software waits for VECTORS to stop
-       rising before it writes FLUSH, which backpressure can delay.
-     - ``hold_stall``, counting the earlier report's vectors
+     - fixed: the hold ends with RESUME (CTRL bit 3), which drops nothing,
+       and the reports behind the held one are walked after it. FLUSH keeps
+       its base meaning.
+     - ``hold_resume_stall``: three good reports, the next one bad,
+       ``vec_tready`` low for 500 cycles across the mismatch, 0xC written as
+       soon as HOLD reads 1, every vector of each earlier report counted at
+       the east port; ``hold_resume_next``
    * - E6
      - After the flag is set the walker still reads up to three cycles of
        words, so a bad word beyond the hold point can still be counted.
@@ -267,8 +270,10 @@ names the testbench run that shows each fix, by its test name within
      - The ID register is the same in all three revisions, so software
        cannot tell whether a hold can happen.
      - low
-     - open: the ID register is unchanged in every revision
-     - ``ahb`` (ID reads 0xC51D01nn)
+     - fixed: ID bits 15:8 read 1 in the base revision, 2 with ECO A and 3
+       with ECO B
+     - ``ahb`` in each revision's bench (0xC51D01nn, 0xC51D02nn,
+       0xC51D03nn)
    * - E9
      - Sizes and margins placed the rounding full adder at bit 11, where
        half an LSB of p is bit 10; built so, p would be one too high.
@@ -282,3 +287,101 @@ names the testbench run that shows each fix, by its test name within
      - fixed: the specification states the bound, one clk cycle and three
        hclk cycles from the mismatch
      - ``hold_bound``
+
+Review of the amended engineering changes
+-----------------------------------------
+
+The amended ECO section of the specification, with RESUME and the revision
+codes, was reviewed once against the requirements by a reviewer who had no
+part in it, before the patches were made, by working cases at limits,
+errors and mode changes. The reviewer read the specification and the
+interface only. Cases that held up include backpressure across a resume, a
+resume that meets a late read of the held report, a resume written while
+the walker runs, a resume queued behind another command, ``rst_n`` during a
+hold with a resume in flight, and the revision codes. The findings are E11
+to E18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E11
+     - A flush that software wrote for another reason is taken one clk
+       cycle after a mismatch. The flag is set for one clk cycle (0.89 ns)
+       and cleared by the flush, which ``u_hold_sync`` misses in most phase
+       alignments, so HOLD is never set for that hold.
+     - medium
+     - fixed: a flush no longer ends a hold. A hold ends only with a resume,
+       which is issued only while HELD reads 1, or with ``rst_n``.
+     - ``hold_flush_scan``: the flush meets the held report's reads at
+       every clk offset, and the walker stays held with HOLD set until 0xC
+   * - E12
+     - A bad word in a beat that the walker fetched ahead, beyond the last
+       decoded bit, returns after the walk has ended. Read literally, the
+       plan then holds and drops the next report instead.
+     - medium
+     - fixed in the specification: the walker takes the next job only once
+       every read of the current report has returned and been checked, as
+       the RTL does, so the word always belongs to the report being walked
+     - ``hold_read_ahead``: the next report is walked whole, and a report
+       without vectors is always the one with the bad word
+   * - E13
+     - Both resets at their minimum lengths: ``u_hold_sync`` has no reset
+       and still carries the flag when ``hresetn`` ends, so HOLD is set in
+       the first hclk cycle, against the row that said both are cleared.
+       ``hresetn`` alone during a resume transfer had no outcome.
+     - medium
+     - fixed in the specification: the rows state the transient (HOLD set,
+       then cleared by the refresh request) and the outcome of a resume in
+       flight; software reads HOLD after STATUS bit 8 has fallen and reads
+       HELD to learn whether the walker is held
+     - ``hold_both``, ``hold_resume_hresetn``
+   * - E14
+     - The plan did not say what becomes of the held report's coefficient
+       slot. Freed only by the phase-A rule, four holds in a row would take
+       every slot and stop the walker unseen.
+     - medium
+     - fixed in the specification: the held report's coefficients go to the
+       next slot, which is never handed to the scheduler and is written
+       again by the next report walked
+     - ``hold_repeat``: four held reports in a row, each resumed, then a
+       clean report checked vector by vector
+   * - E15
+     - The flush sentence said that a flush suppresses vectors waiting for
+       ``vec_tready``, which read literally cuts a vector that has started.
+     - low
+     - fixed in the specification: vectors that have not started, including
+       those held back by ``vec_tready``; a started vector always finishes
+     - ``flush``, ``hold_resume_flush``
+   * - E16
+     - The fall of HELD had no allowance for a late first stage, the order
+       of HELD and CTRL bit 3 at the end of a hold rested on timing that the
+       plan did not give, and no limit is given from a port event to the
+       flag.
+     - low
+     - partly fixed: the specification gives the acknowledge timing, the
+       order and its one-cycle exception, and tells software to poll HELD.
+       No limit at the ports is given, so the tests poll with a timeout.
+     - ``hold_resume_next`` (HELD reads 0 once CTRL bit 3 reads 0)
+   * - E17
+     - A driver writes 0x8, logs PARITY and then writes 0x4. A second bad
+       report sets HOLD in between, and the late clear erases it.
+     - low
+     - fixed in the interface: HOLD is cleared in the resuming write or
+       before it, never after it, and software polls HELD as well
+     - ``hold_second``
+   * - E18
+     - Three points could not be decided from the plan: whether the frozen
+       base already reads revision 1, whether INJECT written with a resume
+       after HELD has fallen is still issued, and the cells and moves of
+       ECO B.
+     - low
+     - fixed: the base reads 1 as frozen, INJECT is issued whatever HELD
+       reads, and the cells added and moved are reported by the flow against
+       the limits of the change
+     - ``ahb``, ``hold_resume_inject``, runs/eco.rst

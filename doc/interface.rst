@@ -244,8 +244,9 @@ every register is 32 bits wide. Bits not listed read as 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0xC51D01nn
-     - bits 7:0 LANES (nn), bits 15:8 revision 1, bits 31:16 0xC51D
+     - 0xC51Drrnn
+     - bits 7:0 LANES (nn), bits 15:8 revision code (rr: 01 in the base
+       revision, 02 with ECO A, 03 with ECO B), bits 31:16 0xC51D
    * - 0x004
      - CTRL
      - RW1
@@ -352,9 +353,9 @@ multiple of 4. An erroring write changes nothing.
 Parity hold status (ECO B revision only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision with ECO B adds two bits to STATUS and one to CTRL. In the base
+The revision with ECO B adds two bits to STATUS and two to CTRL. In the base
 revision and in the revision with ECO A alone these bits read as 0 and ignore
-writes. The ID register is the same in all revisions.
+writes. Software finds the revision in ID bits 15:8.
 
 .. list-table::
    :header-rows: 1
@@ -385,16 +386,31 @@ writes. The ID register is the same in all revisions.
      - W1C
      - 0
      - writing 1 clears HOLD; reads as 0
+   * - CTRL (0x004)
+     - 3
+     - RESUME
+     - RW1
+     - 0
+     - writing 1 while HELD reads 1 issues the resume command, which ends the
+       hold and reads 1 until the clk domain has taken it; ignored while HELD
+       reads 0, and dropped if HELD falls before its transfer starts
 
 HOLD is set once for each hold. A set in the same hclk cycle as a clear wins,
 and HOLD then reads as 1. HOLD stays set after the hold has ended, until
 software clears it or ``rst_n`` leads to a refresh request. ``hresetn`` clears
 HOLD, and if the walker is still held HOLD is set again in the first hclk
 cycle after the reset. Because CTRL bit 2 reads as 0, a read-modify-write of
-CTRL that issues INJECT leaves HOLD as it is. The hold ends only with a flush
-command or ``rst_n``, and a write of 0x5 to CTRL issues FLUSH and clears HOLD
-in one transfer. HELD falls no later than CTRL bit 0 shows the flush taken.
-The hold, the delay from a mismatch to HOLD and the outcomes where requests
+CTRL that issues INJECT leaves HOLD as it is.
+
+The hold ends only with a resume or ``rst_n``. A resume drops nothing: the
+held report's vectors were suppressed when the hold started, the vectors of
+earlier reports still leave, and the reports queued behind the held one are
+walked. A write of 0xC to CTRL issues RESUME and clears HOLD in one transfer.
+Software clears HOLD in the resuming write or before it, never after it,
+because a later clear can erase the HOLD of the next hold. A flush acts as in
+the base revision and leaves the hold in place, so 0xD is written to drop the
+queued reports and resume. Software that waits for the end of a hold polls
+HELD. The hold, the delay from a mismatch to HOLD and the outcomes where requests
 meet are specified in the Jasmine-CSID specification, section Engineering
 changes.
 

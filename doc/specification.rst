@@ -771,6 +771,12 @@ amplitude product of the lanes, and ECO B holds the walker on a payload parity
 mismatch. The revision with ECO B contains ECO A. Everything not stated in
 this section is as in the base revision.
 
+Each revision reads its own revision code in bits 15:8 of the ID register:
+1 in the base revision, as frozen, 2 with ECO A and 3 with ECO B. Software tells from the
+code whether products are rounded (2 or more) and whether a hold can happen
+(3). The code changes the constant of the ID read in the register file and
+nothing else.
+
 ECO A, rounding of the amplitude product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -838,11 +844,17 @@ ECO B, parity hold
 A payload word that the walker reads with a parity mismatch (an event of the
 PARITY counter) sets the hold flag ``parity_hold`` of ``csid_walker`` at the
 next clk edge, unless a flush has already dropped the report being walked.
-While the flag is set:
+The walker takes the next job only once every read of the current report has
+returned and been checked, so the word always belongs to the report being
+walked. While the flag is set:
 
-- the report being walked is dropped exactly as a flushed one. It gets no
-  coefficient slot, so none of its vectors starts. Its outstanding reads and
-  bank writes finish and its payload slot is released.
+- the report being walked is dropped exactly as a flushed one. Its
+  coefficients are written to the next coefficient slot, as every walked
+  report's are, but the slot is never handed to the scheduler, so none of its
+  vectors starts. Its outstanding reads and bank writes finish, its payload
+  slot is released, and the next report walked writes the same coefficient
+  slot again. A held report therefore takes no coefficient slot, however many
+  holds follow each other.
 - the walker takes no new job, as on an empty job queue. The part-1 parser
   keeps accepting reports and sending their descriptors until the job queue
   or the payload slots are full, and ``pl_tready`` then holds the input.
@@ -855,10 +867,11 @@ the walker. It never reads a beat at or after beat ⌈E/64⌉, where E is the en
 of the last group the report decodes (G0 + G1 + G2 at level 0, G0 + G1 at
 level 1 and G0 at level 2), and a bad word there holds nothing. A bad word in a
 beat between the two may or may not be read, because the walker fetches up to
-four beats ahead. Reports that are not walked (malformed, level 3, framing
-error, suppressed by a flush) are never read. Because INJECT makes the next
-part-2 beat written bad, an injected word that the walker reads holds the
-walker.
+four beats ahead. If it is read, it holds the walker with the report it
+belongs to still being walked, so that report is dropped and no other.
+Reports that are not walked (malformed, level 3, framing error, suppressed by
+a flush) are never read. Because INJECT makes the next part-2 beat written
+bad, an injected word that the walker reads holds the walker.
 
 Once the flag is set the walker stops requesting words, during the walk once
 it has finished the chunk of fields it is extracting, and the reads already
@@ -873,31 +886,55 @@ malformed flag clear, although no vector of the report leaves. As for a
 framing error or a flush, the scheduler must take the vector count as the
 most the report can produce.
 
-The hold ends only when a flush command reaches the clk domain, or with
+Ending a hold
+^^^^^^^^^^^^^
+
+The hold ends only when a resume command reaches the clk domain, or with
 ``rst_n``. The flag is cleared at the clk edge after the command is taken
-there. The flush acts as in the base revision: it suppresses every vector
-that has not started, of every report whose part-1 beat was accepted before
-the command arrived. The reports queued behind the held one therefore produce
-no vectors, and neither does any vector of an earlier report that has not yet
-started. The walker then takes the queued jobs, which are suppressed, and the
-first report whose part-1 beat is accepted after the command arrived is
-walked normally. Software that wants the remaining vectors of the earlier
-reports waits until VECTORS stops rising before it writes FLUSH. Note that
-VECTORS also stops rising while ``vec_tready`` is low, so a flush written then
-still drops vectors of earlier reports.
+there.
+
+A resume suppresses nothing. The held report was dropped when the hold
+started, and the reports walked before it keep their coefficient slots, so
+all of their vectors leave as ``vec_tready`` allows, however long the hold and
+the backpressure last. After the resume the walker takes the next job, and the
+reports accepted after the held one are walked normally. Their descriptors
+are not affected by the hold.
+
+RESUME is bit 3 of CTRL and crosses to the clk domain in the command transfer,
+with FLUSH and INJECT, as a third command bit (``cmd_resume`` in the clk
+domain). The command sender queues a resume only while HELD reads 1, and it
+drops a queued resume whose transfer has not started once HELD reads 0. A
+resume written while the walker runs is therefore ignored. Because only the
+resume and ``rst_n`` end a hold, a resume arrives while the hold it was written
+for lasts, or after ``rst_n``, when it finds no hold. The rule applies to bit 3
+alone, so FLUSH and INJECT written in the same transfer are issued whatever
+HELD reads. CTRL bit 3 reads 1 until the clk domain has taken the resume, or
+until it is dropped, as bits 1:0 do for their commands. A write of 0xC to CTRL
+issues RESUME and clears HOLD in one transfer, and software clears HOLD in that
+write or before it, never after it, since a later clear can erase the HOLD of
+the next hold.
+
+A flush keeps its base meaning and does not end a hold. It suppresses every
+vector that has not started, of every report whose part-1 beat was accepted
+before the command arrived. That includes vectors of earlier reports that
+have not started because ``vec_tready`` is low, and the reports queued behind
+the held one, which the walker drops when it takes them after the resume. A
+flush never cuts a vector that has started. Software that wants to drop the
+queued reports as well writes 0xD (FLUSH, clear HOLD and RESUME).
 
 Hold status
 ^^^^^^^^^^^
 
 The flag is carried to the hclk domain by a two-stage synchronizer
-(``u_hold_sync`` in ``csid_status_cdc``) as ``hold_level``, which STATUS bit 10
-(HELD) reads directly. The register file keeps ``hold_seen``, the value of
-``hold_level`` one hclk cycle earlier, and sets the sticky bit HOLD (STATUS
-bit 9, ``hold_status``) when ``hold_level`` is 1 and ``hold_seen`` is 0, so
-HOLD is set once for each hold, however many words of the held report are
-bad. A write to CTRL with bit 2 = 1 clears HOLD, and CTRL bit 2 reads as 0, so
-a read-modify-write of CTRL never clears HOLD. A write of 0x5 to CTRL issues
-the flush and clears HOLD in one transfer.
+(``u_hold_sync`` in ``csid_status_cdc``, with no reset) as ``hold_level``,
+which STATUS bit 10 (HELD) reads directly. The register file keeps
+``hold_seen``, the value of ``hold_level`` one hclk cycle earlier, and sets the
+sticky bit HOLD (STATUS bit 9, ``hold_status``) when ``hold_level`` is 1 and
+``hold_seen`` is 0, so HOLD is set once for each hold, however many words of
+the held report are bad. Since a hold lasts until a resume that is issued
+only while HELD reads 1, or until ``rst_n``, every hold that ``rst_n`` does not
+end sets HOLD. A write to CTRL with bit 2 = 1 clears HOLD, and CTRL bit 2
+reads as 0, so a read-modify-write of CTRL never clears HOLD.
 
 .. list-table:: HOLD, STATUS bit 9
    :header-rows: 1
@@ -916,8 +953,8 @@ the flush and clears HOLD in one transfer.
      - unchanged
 
 A set in the cycle of a clear wins. Both ``hold_seen`` and HOLD reset to 0, so
-if the walker is still held when ``hresetn`` ends, HOLD is set again in the
-first hclk cycle after it.
+if ``hold_level`` is 1 when ``hresetn`` ends, HOLD is set again in the first
+hclk cycle after it.
 
 HOLD follows the mismatch within a fixed bound. The flag is set one clk edge
 after the payload store registers the mismatch, ``hold_level`` rises at the
@@ -926,8 +963,25 @@ therefore reads 1 at most one clk cycle and three hclk cycles after the
 mismatch, 6.9 ns at the nominal clocks, or one hclk cycle later when the first
 synchronizer stage samples the flag as it changes. HELD rises one hclk edge
 before HOLD. At the end of the hold, HELD falls at the second hclk edge after
-the flag is cleared, which is no later than the edge at which CTRL bit 0 shows
-the flush taken.
+the flag is cleared, or at the third when the first stage samples the flag as
+it changes.
+
+The command is taken at the clk edge at which the synchronized request rises,
+and the flag is cleared two clk edges later. The acknowledge is that
+synchronized request, carried back by two hclk stages, and CTRL bit 3 reads 0
+from the hclk edge after the acknowledge has risen. When both synchronizers
+resolve at their first sample, HELD therefore reads 0 no later than CTRL bit 3
+does, since two clk cycles (1.8 ns) are shorter than one hclk cycle. When the
+hold synchronizer takes one more edge, HELD can read 1 for one hclk cycle
+after CTRL bit 3 reads 0. Software that waits for the end of the hold polls
+HELD.
+
+After a resume the flag stays low for at least six clk cycles before another
+report can set it. The walker takes the next job, waits for its payload slot,
+reads the first beat and checks it, in that order. Six clk cycles (5.3 ns)
+span two hclk edges, so the first stage samples the flag low at least once.
+HELD therefore falls and rises again for each hold, and HOLD is set again for a
+second bad report.
 
 .. list-table:: Outcomes of ECO B where requests meet
    :header-rows: 1
@@ -937,7 +991,39 @@ the flush taken.
    * - a mismatch and the arrival of a flush in one clk cycle, in a report
        that no flush has dropped
      - the mismatch wins and a hold starts. The report is dropped by both,
-       HOLD is set, and software writes FLUSH again.
+       HOLD is set, and the walker stays held until a resume.
+   * - a flush that arrives while the walker is held
+     - the flush acts as in the base revision and the hold goes on. The
+       reports queued behind the held one are dropped when the walker takes
+       them after the resume.
+   * - a mismatch and the arrival of a resume in one clk cycle
+     - the mismatch comes from a read still under way for the held report,
+       the only report that a resume can meet. It starts no hold and is
+       counted in PARITY, and the hold ends.
+   * - a resume written while HELD reads 0
+     - ignored. CTRL bit 3 stays 0.
+   * - a second resume written while the first is still crossing
+     - it waits behind the first transfer and is dropped when HELD falls.
+       CTRL bit 3 returns to 0 without a second command being taken.
+   * - a resume that arrives while the held report's reads or bank writes are
+       still under way
+     - the hold ends and the report stays dropped. A bad word among those
+       reads is counted in PARITY and starts no hold. The walker takes the
+       next job once the held report's payload slot is released.
+   * - a resume that ends a hold while ``vec_tready`` is low
+     - no vector is dropped. The earlier reports' vectors leave once
+       ``vec_tready`` rises, and the reports behind the held one follow them.
+   * - a resume and a flush in one command transfer (0x9 or 0xD, or both
+       pending when the transfer starts)
+     - the flush acts as in the base revision and the hold ends. The reports
+       queued behind the held one are dropped.
+   * - a resume and INJECT in one command transfer
+     - both act. The hold ends, and the next part-2 beat written carries bad
+       parity, which holds the walker again if the walker reads it.
+   * - a resume and INJECT written together after HELD has fallen
+     - the resume is ignored or dropped, and INJECT is issued.
+   * - a second report with a bad word after a resume
+     - a new hold. HELD has fallen in between, so HOLD is set again.
    * - a mismatch after the flag is set or after a flush has arrived, from a
        read still under way for the report that the hold or the flush dropped
      - no new hold. The word is counted in PARITY.
@@ -954,30 +1040,49 @@ the flush taken.
    * - ``rst_n`` alone and a held walker
      - the flag is cleared with the rest of the clk domain, HELD falls, and
        HOLD is cleared while the refresh request is high. Reports are walked
-       again once the profile copies have arrived, with no flush.
+       again once the profile copies have arrived, with no resume. A resume
+       in flight is dropped by the reset or arrives after it and finds no
+       hold, because ``pl_tready`` stays low until four profile transfers
+       have ended, and a queued resume is dropped when HELD falls.
    * - ``hresetn`` alone and a held walker
      - HOLD and ``hold_seen`` return to 0 and the flag stays set, so HOLD is
-       set again in the first hclk cycle after the reset and HELD reads 1.
-       Software commits the profiles again and writes 0x5 to CTRL. Reports
-       accepted before that flush produce no vectors.
+       set again in the first hclk cycle after the reset and HELD reads 1. A
+       resume still queued in the hclk domain is dropped by the reset.
+       Software commits the profiles again and writes 0xC to CTRL. The
+       reports queued behind the held one are then walked, each with the
+       profile copy it took when its part-1 beat was accepted.
+   * - ``hresetn`` alone while a resume transfer is under way
+     - the clk side takes the resume or drops it, as for any command. If it
+       takes it, the hold ends, and HOLD can still be set in the first hclk
+       cycle after the reset from the value that ``u_hold_sync`` sampled
+       before the flag was cleared, while HELD falls within two hclk cycles.
+       Software reads HELD to learn whether the walker is still held.
    * - an access in the first hclk cycle after ``hresetn`` with the walker
        held
      - a read of STATUS returns HOLD 1 and HELD 1. A clearing write in that
        cycle or the next is taken, and HOLD then reads 0 while HELD reads 1.
+       A resume written in that cycle is issued.
    * - both resets and a held walker
-     - the flag, HELD and HOLD are cleared
-   * - a flush that ends a hold while ``vec_tready`` is low
-     - the vectors of earlier reports that have not started are dropped, as
-       by any flush
+     - the flag is cleared by the clk reset. ``u_hold_sync`` has no reset, so
+       when ``hresetn`` ends less than two hclk edges after the flag is
+       cleared, ``hold_level`` still reads 1 and HOLD is set in the first
+       hclk cycle. HOLD is then cleared while the refresh request is high,
+       and HELD falls within two hclk cycles. With ``hresetn`` at least four
+       hclk cycles long and asserted with ``rst_n``, HOLD and HELD read 0
+       from the first cycle. Software reads HOLD after STATUS bit 8 has
+       fallen.
 
-ECO B adds five flops and one crossing, while the requirements estimated two
+ECO B adds eight flops and one crossing, while the requirements estimated two
 flops and no crossing. The flops are ``parity_hold`` in the clk domain, the
-two stages of ``u_hold_sync``, and ``hold_seen`` and ``hold_status`` in the
-register file. No register of the base revision is renamed. The hold level has
-to reach the hclk domain because two fixes in the Jasmine-CSID design review,
-section Review of the engineering changes, depend on it. HOLD must be set once
-for each hold rather than by every status transfer that carries a parity count
+two stages of ``u_hold_sync``, ``hold_seen`` and ``hold_status`` in the
+register file, and for RESUME the third bits of ``cmd_queue`` and
+``cmd_carried`` in the command sender and ``cmd_resume`` in the clk domain.
+No register of the base revision is renamed. The hold level has to reach the
+hclk domain because two fixes in the Jasmine-CSID design review, section
+Review of the engineering changes, depend on it. HOLD must be set once for
+each hold rather than by every status transfer that carries a parity count
 (E1), and it must be set again after ``hresetn`` alone while the walker stays
 held (E3). The new crossing carries a level, like the refresh request, and not
-a handshake, since HELD only follows the flag and HOLD acts on its rising
-edge. The ID register is the same in all revisions.
+a handshake, since HELD only follows the flag, HOLD acts on its rising edge
+and the resume queue only reads it. RESUME ends a hold without a flush (E5),
+and the ID register reads revision code 3 (E8).
