@@ -7,7 +7,7 @@ odb = "build/jasmine_csid/eco_a/6_final.odb"
 gds = "build/jasmine_csid/eco_a/6_final.gds"
 
 # the rounding change is made on the routed base, so everything but its own logic stays where it was; it adds an
-# incrementer in free sites and removes and moves nothing
+# incrementer and the revision code's gates in free sites and removes and moves nothing
 [frozen]
 start = "build/jasmine_csid/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]

@@ -1,6 +1,14 @@
 --- a/tb/jasmine_csid_tb.sv
 +++ b/tb/jasmine_csid_tb.sv
-@@ -209,7 +209,10 @@
+@@ -19,6 +19,7 @@
+   localparam logic [11:0] REG_FRAMING = 12'h01C;
+   localparam logic [11:0] REG_PARITY = 12'h020;
+   localparam logic [31:0] PROFILE_MASK = 32'h00FF_07FF;
++  localparam logic [7:0] ID_REVISION = 8'h02;
+ 
+   // ports
+   logic clk = 1'b0;
+@@ -209,7 +210,10 @@
      bit cut;
      logic [63:0] entry;
  
@@ -12,7 +20,16 @@
      require_file({folder, "meta.hex"});
      require_file({folder, "profiles.hex"});
      require_file({folder, "beats.hex"});
-@@ -1100,6 +1103,24 @@
+@@ -1063,7 +1067,7 @@
+     wait (hresetn === 1'b1);
+     ahb_read(REG_ID, id);
+     lanes = int'(id[7:0]);
+-    if (id[31:8] !== 24'hC51D01) fail($sformatf("ID reads 0x%08h", id));
++    if (id[31:8] !== {16'hC51D, ID_REVISION}) fail($sformatf("ID reads 0x%08h", id));
+     if (!(lanes inside {4, 5, 6, 8, 10, 12})) give_up($sformatf("ID gives %0d lanes", lanes));
+   endtask
+ 
+@@ -1100,6 +1104,24 @@
      if (latency_count == 0) fail("no descriptor latency was measured");
    endtask
  
@@ -37,7 +54,43 @@
    task automatic test_backpressure();
      int third;
      load_case(0, "mixed");
-@@ -1669,10 +1690,14 @@
+@@ -1287,7 +1309,7 @@
+     ahb_wait(ahb_push(1'b0, REG_ID, '0, 3'd1));
+     ahb_wait(ahb_push(1'b0, REG_ID, '0, 3'd3));
+     ahb_wait(ahb_push(1'b0, REG_CTRL + 12'd2, '0));
+-    ahb_expect(REG_ID, {24'hC51D01, 8'(lanes)}, "ID after a write");
++    ahb_expect(REG_ID, {16'hC51D, ID_REVISION, 8'(lanes)}, "ID after a write");
+     ahb_expect(REG_STATUS, 32'd0, "STATUS after a write");
+     for (int n = 1; n < 4; n++)
+       ahb_expect(profile_address(n), 32'h5A5A_5A5A & PROFILE_MASK, "PROFILE after unmapped writes");
+@@ -1355,7 +1377,7 @@
+     ids.push_back(ahb_push(1'b0, profile_address(0), '0));
+     check_result(ids[1], 32'h0000_0111, "PROFILE 0 read right after its write");
+     check_result(ids[5], 32'h0000_0222, "PROFILE 1 read behind an ERROR");
+-    check_result(ids[6], {24'hC51D01, 8'(lanes)}, "ID read behind an ERROR");
++    check_result(ids[6], {16'hC51D, ID_REVISION, 8'(lanes)}, "ID read behind an ERROR");
+     check_result(ids[8], 32'h0000_0111, "PROFILE 0 read behind an ERROR");
+     ids.delete();
+ 
+@@ -1400,7 +1422,7 @@
+     ids.push_back(ahb_push(1'b0, profile_address(3), '0));
+     ids.push_back(ahb_push(1'b0, REG_REPORTS, '0));
+     reset_hclk_domain(2);
+-    check_result(ids[0], {24'hC51D01, 8'(lanes)}, "ID in the first cycle after hresetn");
++    check_result(ids[0], {16'hC51D, ID_REVISION, 8'(lanes)}, "ID in the first cycle after hresetn");
+     check_result(ids[2], 32'h0021_0456, "PROFILE 3 written in the first cycle after hresetn");
+     check_result(ids[3], 32'd0, "REPORTS after hresetn");
+     for (int n = 0; n < 3; n++) ahb_expect(profile_address(n), 32'd0, "PROFILE after hresetn");
+@@ -1568,7 +1590,7 @@
+     tally_malformed = 0;
+     tally_framing = 0;
+     check_result(ids[1], 32'h0000_0135, "PROFILE 2 written in the first cycle after hresetn");
+-    check_result(ids[2], {24'hC51D01, 8'(lanes)}, "ID after hresetn");
++    check_result(ids[2], {16'hC51D, ID_REVISION, 8'(lanes)}, "ID after hresetn");
+     check_result(ids[3], 32'd0, "COMMIT 0 after hresetn");
+     for (int n = 0; n < 4; n++)
+       if (n != 2) ahb_expect(profile_address(n), 32'd0, "PROFILE after hresetn");
+@@ -1669,10 +1691,14 @@
      end
    endtask
  
@@ -53,7 +106,7 @@
      if (descriptors_checked == 0) fail("no descriptor was checked");
      $display("checked %0d descriptors and %0d vector beats, %0d vectors of %0d reports cut by flush",
               descriptors_checked, vector_beats_checked, vectors_cut, reports_cut);
-@@ -1683,23 +1708,48 @@
+@@ -1683,23 +1709,48 @@
      $finish;
    endtask
  
@@ -112,7 +165,7 @@
        "workload": test_workload();
        "omission": run_case("omission", 0);
        "dense": run_case("dense", 10);
-@@ -1712,8 +1762,33 @@
+@@ -1712,8 +1763,33 @@
        "reset_hclk": test_reset_hclk();
        "reset_both": test_reset_both();
        "flush": test_flush();

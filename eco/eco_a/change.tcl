@@ -1,4 +1,4 @@
-# ECO A by hand: an incrementer on bits 10 to 17 of each lane's low partial product, ahead of the adder
+# ECO A by hand: an incrementer on bits 10 to 17 of each lane's low partial product, ahead of the adder, and the revision code
 # Resynthesis rebuilds the whole adder of the p stage, so the change is built here instead. The registers give QN,
 # so the incrementer works on inverted bits and gives inverted bits: bit k of the rounded product, inverted, is
 # q[k] xor (no q below it from bit 10). The carry out of bit 17 is dropped, as in the patched RTL.
@@ -101,8 +101,36 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# revision code 2 in ID bits 15:8, at offset 0 of the low page: bit 8 is cleared and bit 9 set ahead of their
+# port buffers, so the read multiplexer stays as it is
+proc register_output {name} {
+  global block
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name in the database"
+  }
+  return [[$inst findITerm QN] getNet]
+}
+
+set id_read [gate AND5x1 [list [register_output u_ahb_regs.data_profile] [register_output {u_ahb_regs.data_offset[3]}] \
+  [register_output {u_ahb_regs.data_offset[2]}] [register_output {u_ahb_regs.data_offset[1]}] \
+  [register_output {u_ahb_regs.data_offset[0]}]]]
+foreach bit {8 9} {
+  set port [[$block findBTerm "ahb_hrdata\[$bit\]"] getNet]
+  set driver [driver_of $port]
+  if {$driver eq "" || ![is_buffer [[[$driver getInst] getMaster] getName]]} {
+    error "eco: ahb_hrdata\[$bit\] has no port buffer to insert the revision code ahead of"
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$bit == 8} {
+    connect $input [gate AND2x2 [list [$input getNet] [gate INVx1 [list $id_read]]]]
+  } else {
+    connect $input [gate OR2x2 [list [$input getNet] $id_read]]
+  }
+}
+
 set copied_changed {}
 set copied_added {}
 set rewired $changed
 set cone_order [dict keys $created]
-puts "eco: incrementers of [dict size $created] cells ahead of the p adders of four lanes"
+puts "eco: [dict size $created] cells, the incrementers ahead of the p adders of four lanes and the revision code"

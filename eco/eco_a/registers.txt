@@ -46,3 +46,5 @@ changed u_lane[3].u_mac_lane.scaled_amplitude[8]
 changed u_lane[3].u_mac_lane.scaled_amplitude[9]
 changed u_lane[3].u_mac_lane.scaled_amplitude[10]
 changed u_lane[3].u_mac_lane.scaled_amplitude[11]
+port ahb_hrdata[8]
+port ahb_hrdata[9]

@@ -1,3 +1,14 @@
+--- a/rtl/csid_ahb_regs.v
++++ b/rtl/csid_ahb_regs.v
+@@ -30,7 +30,7 @@
+ );
+ 
+   localparam [7:0]  LANE_COUNT = LANES;
+-  localparam [31:0] ID_VALUE = {16'hC51D, 8'h01, LANE_COUNT};
++  localparam [31:0] ID_VALUE = {16'hC51D, 8'h02, LANE_COUNT};
+ 
+   // address phase
+   wire       access = ahb_hsel & ahb_hready & ahb_htrans[1];
 --- a/rtl/csid_mac_lane.v
 +++ b/rtl/csid_mac_lane.v
 @@ -189,9 +189,11 @@
