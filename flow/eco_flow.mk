@@ -31,7 +31,8 @@ define eco_revision
 .PHONY: $(subst _,-,$(1)) $(subst _,-,$(1))-synth $(subst _,-,$(1))-change $(subst _,-,$(1))-route \
   $(subst _,-,$(1))-finish $(subst _,-,$(1))-scan
 
-$(subst _,-,$(1)): $(B)/$(1)/reports/eco_change.txt $(B)/$(1)/reports/eco_timing.txt $(B)/$(1)/design.json
+$(subst _,-,$(1)): $(B)/$(1)/reports/eco_change.txt $(B)/$(1)/reports/eco_timing.txt $(B)/$(1)/reports/eco_endpoints.txt \
+  $(B)/$(1)/design.json
 $(subst _,-,$(1))-synth: $(B)/$(1)/synth.v
 $(subst _,-,$(1))-change: $(B)/$(1)/1_change.odb
 $(subst _,-,$(1))-route: $(B)/$(1)/5_eco.odb
@@ -84,6 +85,22 @@ $(B)/$(1)/reports/eco_timing.txt: $(B)/$(1)/5_eco.odb flow/report.tcl flow/summa
 	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
 	if [ $$$$failed -ne 0 ]; then tail -20 $(B)/logs/$(1)_report_*.log; exit 1; fi
 	@tclsh flow/summary.tcl $(B)/$(1) eco > $$@
+	@cat $$@
+
+# setup and hold at the change's own endpoints, one session a mode and corner
+$(B)/$(1)/reports/eco_endpoints.txt: $(B)/$(1)/5_eco.odb flow/eco_endpoints.tcl eco/$(1)/registers.txt \
+  $(wildcard constraints/*.sdc)
+	@echo "$(1) endpoints: $(MODES) at $(CORNERS)"
+	@pids=""; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  BUILD_DIR=$(B)/$(1) MODE=$$$$mode CORNER=$$$$corner THREADS=1 openroad -exit -no_init flow/eco_endpoints.tcl \
+	    > $(B)/logs/$(1)_endpoints_$$$${mode}_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; done; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	if [ $$$$failed -ne 0 ]; then tail -n 20 $(B)/logs/$(1)_endpoints_*.log; exit 1; fi
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  sed "s/^/$$$$mode $$$$corner /" $(B)/$(1)/reports/endpoints_$$$${mode}_$$$$corner.txt; \
+	done; done > $$@
 	@cat $$@
 
 # finish.tcl draws its picture into runs/ under the folder it runs in, so it runs in the revision's folder

@@ -6,19 +6,19 @@ synth = "build/jasmine_csid/eco_b/synth.v"
 odb = "build/jasmine_csid/eco_b/6_final.odb"
 gds = "build/jasmine_csid/eco_b/6_final.gds"
 
-# the parity hold is made on the routed rounding revision; its five new registers join existing clock leaves, which
-# the clock tree check counts as changed sinks
+# the parity hold is made on the routed rounding revision; its eight new registers join existing clock leaves, which
+# the clock tree check counts as changed sinks, and three gates that the change leaves without a reader are removed
 [frozen]
 start = "build/jasmine_csid/eco_a/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["parity_hold", "u_status_cdc.u_hold_sync.first_stage", "hold_level", "u_ahb_regs.hold_seen", "u_ahb_regs.hold_status"]
-reason = "the walker's hold flag, the two stages that carry it to hclk, and the edge and sticky registers of the HOLD bit are new registers on existing clock leaves; nothing else of the clock tree changes"
+except = ["parity_hold", "u_status_cdc.u_hold_sync.first_stage", "hold_level", "u_ahb_regs.hold_seen", "u_ahb_regs.hold_status", "u_cfg_cdc.cmd_queue[2]", "u_cfg_cdc.cmd_carried[2]", "cmd_resume", "_134393_", "_166447_", "_166448_"]
+reason = "the walker's hold flag, the two stages that carry it to hclk, the edge and sticky registers of the HOLD bit, and the resume command's queue, carried and clk-side bits are new registers on existing clock leaves; nothing else of the clock tree changes; _134393_, _166447_ and _166448_ computed the command sender's start and queue from two command bits, lost every reader when the copied cones of the three-bit sender replaced them, and are removed rather than left dead, so those three start cells are gone while no start cell moves"
 
 [[goal]]
 figure = "cells_added"
 max = 200
 
-# 1% of the 111,981 instances of the rounding revision, taps and fill aside
+# 1% of the 111,985 instances of the rounding revision, taps and fill aside
 [[goal]]
 figure = "cells_moved"
 max = 1119
@@ -43,6 +43,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every register for its scan twin and stitches sixteen chains after placement"
+
+# the rtl check of this revision compares against an optimised read of the RTL, in which the walker's step table
+# has no registers of its own
+[[retimed]]
+registers = ["u_walker.rank_m1*", "u_walker.beams_code*"]
+reason = "synthesis folds the walker's step table, a case on rank_m1 and beams_code, into a ROM whose read port takes in those two registers, so the table's outputs beam_step and tap_step are registered in their place"
 
 [[allow]]
 what = "unread_input"

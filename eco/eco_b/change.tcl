@@ -1,7 +1,8 @@
 # ECO B by hand where the change meets the walker's existing logic
-# The new registers' cones are copied from the patched netlist. The walker's job request is gated at the readers
-# that lead to walker registers, the hold is ORed into the D input of flushed, and the two status bits are ORed
-# into their read data bits, so none of the walker's or the read multiplexer's existing logic is resynthesized.
+# The new registers' cones and the command sender's are copied from the patched netlist. The walker's job request
+# is gated at the readers that lead to walker registers, the hold is ORed into the D input of flushed, and the
+# status bits, the resume's pending bit and the revision code are ORed into their read data bits, so none of the
+# walker's or the read multiplexer's existing logic is resynthesized.
 
 proc register_output {name} {
   global block
@@ -165,6 +166,30 @@ foreach bit {9 10} name [list [lindex $added [lsearch -glob $added *hold_status]
   connect $input [gate OR2x2 [list [$input getNet] [gate AND3x1 [list $status_read $offset_bit $value]]]]
 }
 
-# the new registers' cones come from the netlist
-set copied_changed {}
+# CTRL bit 3, the resume pending, read at offset 1 of the low page
+set control_read [gate AND5x1 [list [register_output u_ahb_regs.data_profile] [register_output {u_ahb_regs.data_offset[3]}] \
+  [register_output {u_ahb_regs.data_offset[2]}] [register_output {u_ahb_regs.data_offset[1]}] \
+  [gate INVx1 [list [register_output {u_ahb_regs.data_offset[0]}]]]]]
+set resume_queued [gate INVx1 [list [register_output {u_cfg_cdc.cmd_queue[2]}]]]
+set resume_carried [gate NOR2x1 [list [register_output u_cfg_cdc.cmd_request] \
+  [register_output {u_cfg_cdc.cmd_carried[2]}]]]
+set resume_pending [gate OR2x2 [list $resume_queued $resume_carried]]
+
+# revision code 3 in ID bits 15:8: bit 8 is set again at offset 0 of the low page, beside ECO A's bit 9
+set id_read [gate AND5x1 [list [register_output u_ahb_regs.data_profile] [register_output {u_ahb_regs.data_offset[3]}] \
+  [register_output {u_ahb_regs.data_offset[2]}] [register_output {u_ahb_regs.data_offset[1]}] \
+  [register_output {u_ahb_regs.data_offset[0]}]]]
+
+foreach bit {3 8} term [list [gate AND2x2 [list $control_read $resume_pending]] $id_read] {
+  set port [[$block findBTerm "ahb_hrdata\[$bit\]"] getNet]
+  set driver [driver_of $port]
+  if {$driver eq "" || ![is_buffer [[[$driver getInst] getMaster] getName]]} {
+    error "eco: ahb_hrdata\[$bit\] has no port buffer to insert the read bit ahead of"
+  }
+  set input [[$driver getInst] findITerm A]
+  connect $input [gate OR2x2 [list [$input getNet] $term]]
+}
+
+# the new registers' cones and the command sender's come from the netlist
+set copied_changed [lsearch -all -inline -glob $changed u_cfg_cdc.*]
 set copied_added $added

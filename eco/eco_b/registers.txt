@@ -7,3 +7,13 @@ changed u_walker.flushed
 changed job_pop
 port ahb_hrdata[9]
 port ahb_hrdata[10]
+new u_cfg_cdc.cmd_queue[2]
+new u_cfg_cdc.cmd_carried[2]
+new cmd_resume
+changed u_cfg_cdc.cmd_queue[0]
+changed u_cfg_cdc.cmd_queue[1]
+changed u_cfg_cdc.cmd_request
+changed u_cfg_cdc.cmd_carried[0]
+changed u_cfg_cdc.cmd_carried[1]
+port ahb_hrdata[3]
+port ahb_hrdata[8]
