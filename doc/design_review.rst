@@ -319,7 +319,9 @@ to E18.
      - fixed: a flush no longer ends a hold. A hold ends only with a resume,
        which is issued only while HELD reads 1, or with ``rst_n``.
      - ``hold_flush_scan``: the flush meets the held report's reads at
-       every clk offset, and the walker stays held with HOLD set until 0xC
+       twelve clk offsets. In the seven where the first mismatch comes
+       first, the walker stays held with HOLD set until 0xC; in the others
+       the flush dropped the report first and no hold starts.
    * - E12
      - A bad word in a beat that the walker fetched ahead, beyond the last
        decoded bit, returns after the walk has ended. Read literally, the
@@ -328,8 +330,10 @@ to E18.
      - fixed in the specification: the walker takes the next job only once
        every read of the current report has returned and been checked, as
        the RTL does, so the word always belongs to the report being walked
-     - ``hold_read_ahead``: the next report is walked whole, and a report
-       without vectors is always the one with the bad word
+     - ``hold_read_ahead``: INJECT puts the bad word in a beat beyond the
+       last decoded bit of three reports, eight trials. The next report is
+       walked whole every time, and where the walker holds (six trials) the
+       report without vectors is the one with the bad word.
    * - E13
      - Both resets at their minimum lengths: ``u_hold_sync`` has no reset
        and still carries the flag when ``hresetn`` ends, so HOLD is set in
@@ -340,7 +344,9 @@ to E18.
        then cleared by the refresh request) and the outcome of a resume in
        flight; software reads HOLD after STATUS bit 8 has fallen and reads
        HELD to learn whether the walker is held
-     - ``hold_both``, ``hold_resume_hresetn``
+     - ``hold_both``: both resets at minimum length with the walker held,
+       STATUS read every hclk cycle until bit 8 falls; ``hold_resume_hresetn``:
+       ``hresetn`` 2 to 6 hclk edges after 0xC
    * - E14
      - The plan did not say what becomes of the held report's coefficient
        slot. Freed only by the phase-A rule, four holds in a row would take
@@ -367,14 +373,15 @@ to E18.
      - partly fixed: the specification gives the acknowledge timing, the
        order and its one-cycle exception, and tells software to poll HELD.
        No limit at the ports is given, so the tests poll with a timeout.
-     - ``hold_resume_next`` (HELD reads 0 once CTRL bit 3 reads 0)
+     - every test that ends a hold reads HELD 0 once CTRL bit 3 reads 0
    * - E17
      - A driver writes 0x8, logs PARITY and then writes 0x4. A second bad
        report sets HOLD in between, and the late clear erases it.
      - low
      - fixed in the interface: HOLD is cleared in the resuming write or
        before it, never after it, and software polls HELD as well
-     - ``hold_second``
+     - ``hold_second``: the documented sequence sets HOLD again for a
+       second hold, and the late clear is shown to erase it
    * - E18
      - Three points could not be decided from the plan: whether the frozen
        base already reads revision 1, whether INJECT written with a resume

@@ -182,6 +182,45 @@ every testbench from the project's root. The directed runs are listed in the
 specification's Engineering changes section and in the review of the
 changes in doc/design_review.rst.
 
+ECO B's bench ends every hold the way software does, with 0xC (RESUME and
+clear HOLD), or with 0xD where the reports queued behind the held one must be
+dropped as well. Each directed hold test was seen to fail on a copy of the
+patched RTL with one fault switched on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Tests that failed
+   * - a flush ends the hold again
+     - ``hold_flush_scan``, ``hold_stall``, ``hold_resume_stale``
+   * - RESUME ignored in the clk domain
+     - every test that ends a hold, ``hold_repeat``, ``hold_resume_hresetn``
+       and ``hold_second`` among them
+   * - RESUME also acting as FLUSH
+     - ``hold_resume_stall``, ``hold_resume_hresetn``
+   * - RESUME queued whatever HELD reads, or not dropped when HELD falls
+     - ``hold_resume_idle``, ``hold_resume_stale``
+   * - the held report's coefficient slot handed to the scheduler
+     - ``hold_repeat``
+   * - HOLD not set again after the first hold
+     - ``hold_second``
+   * - HOLD not cleared by the refresh request
+     - ``hold_both``, ``hold_rst_n``
+   * - the hold drops the next report instead of the held one
+     - ``hold_read_ahead`` (as a time-out, not a named check)
+
+Two outcomes of ECO B are not exercised. A resume and a mismatch in the same
+clk cycle were never made to meet at the ports: in ``hold_resume_scan`` the
+resume arrived 9 to 16 clk edges after the flag was set, and the held
+report's last mismatch came within 2 edges (5 with a long report). A set of
+HOLD in the same hclk cycle as the refresh request was not aimed at either.
+``hold_read_ahead`` names reports 2, 13 and 20 of the ``mixed`` case, found by
+running the model over the cases, so it must be checked again if the cases
+are generated anew. A copy of the walker that releases a report before its
+reads return was not caught by it, because the reads returned in time in its
+eight trials.
+
 The script that makes a change on the routed database, flow/eco_change.tcl,
 simulates the changed and new registers and the changed ports of the
 database against the patched netlist over 2,048 random register values
@@ -191,6 +230,12 @@ into an XNOR (42 of the 48 changed registers differed).
 
 Not covered
 -----------
+
+Sign-off's ``rtl`` check of ECO B leaves 25 registers of the walker's
+coefficient addresses unjudged. They lie behind the step table that
+synthesis folds into a registered ROM, listed under ``[[retimed]]``, and
+they never changed in the check's random runs. ``equiv`` proves them against
+the resynthesized patched RTL, and the testbench checks them on the netlist.
 
 The testbench checks the parity counter only as a lower bound, because the
 walker may read one payload word more than once. The flush outcome for a

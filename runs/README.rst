@@ -225,3 +225,42 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 deck markers, 0 routing markers; SIGNOFF PASS
      - 14,848
      - release.rst
+   * - release 1.1, ECO A amended with revision code 2 (development build,
+       commit affb67d)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,844
+     - eco.rst
+   * - release 1.1, ECO B amended with RESUME, first sign-off (frozen
+       failed on three removed gates)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - SIGNOFF FAIL, stopped and run again
+     - 14,851
+     - eco.rst
+   * - release 1.1, ECO B, gates listed under frozen.except (rtl failed)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF FAIL (rtl)
+     - 14,851
+     - eco.rst
+   * - release 1.1, ECO B, step-table registers under [[retimed]] (commit
+       affb67d)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 14,851
+     - eco.rst

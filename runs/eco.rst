@@ -1,14 +1,14 @@
 Engineering change runs
 =======================
 
-ECO A and ECO B were made by ``make eco-a`` and ``make eco-b`` (flow file
+ECO A and ECO B are made by ``make eco-a`` and ``make eco-b`` (flow file
 flow/eco_change.tcl with the recipes eco/eco_a/change.tcl and
 eco/eco_b/change.tcl) on the routed database of the closing run
 (closure.rst), the database that ``make`` rebuilds at the netlist freeze.
-ECO B starts from ECO A's final database. The runs recorded here ran at
-eight threads; each names the commit whose flow files made it. The runs of
-commit 3e356cb are the current ones; the earlier runs are kept under
-"What failed on the way".
+ECO B starts from ECO A's final database. Each run names the commit whose
+flow files made it. The amended changes of release 1.1 were made on the
+development build and are recorded first; the runs of release 1.0 (commit
+3e356cb) follow, with what failed on the way to them.
 
 How a change is made
 --------------------
@@ -47,8 +47,164 @@ guides is routed again with it. The held wires and guides are given back
 after the route, and the routed database is written before it is
 extracted, by a session of its own.
 
-What failed on the way
-----------------------
+Release 1.1
+-----------
+
+Both changes were amended. ECO A also sets the ID read's revision code to 2,
+and ECO B ends a hold with a new RESUME command instead of FLUSH, adds
+RESUME's three command bits, and reads revision code 3 (the specification's
+Engineering changes section, review findings E5, E8 and E11). Both were made
+again from the start: ECO A on the frozen base's final database, ECO B on
+the amended ECO A's. The recipes gained the new read bits. The revision
+code is ORed or ANDed into ``ahb_hrdata[8]`` and ``[9]`` ahead of their port
+buffers, like the status bits, and RESUME's pending bit into ``[3]``. The
+command sender's registers are copied from the patched netlist with the
+cones of the new registers. The route stage and everything after it are as
+in release 1.0. A new report, flow/eco_endpoints.tcl, times the change's own
+endpoints (D of the changed and new registers, the scan inputs that the
+splice moved and the changed ports) in one session a mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO A
+     - ECO B
+     - Limit
+   * - cells added, removed, resized, moved (sign-off)
+     - 60, 0, 0, 0
+     - 58 (55 and three hold buffers), 3, 0, 0
+     - added 200, moved 1,119
+   * - registers changed, added (flow)
+     - 48, 0
+     - 9, 8
+     -
+   * - gates reused, dead gates recycled (flow)
+     - 0, 0
+     - 14, 8
+     -
+   * - nets routed by the change (flow), nets rerouted (sign-off)
+     - 4,706, 2,299
+     - 8,837, 3,965
+     -
+   * - router markers after each pass
+     - 2,182, 311, 191, 10, 5, 5, 6, 0
+     - 3,355, 406, 215, 8, 1, 1, 0
+     - 0 at the end
+   * - change stage, route stage, finish (s)
+     - 27, 821, 55
+     - 31, 967, 56
+     -
+   * - setup WNS func SS / TT / FF (ps)
+     - +19.0 / +169.4 / +246.0
+     - +19.0 / +169.1 / +244.5
+     - ≥ 0
+   * - setup WNS shift SS / TT / FF (ps)
+     - +408.7 / +554.5 / +632.7
+     - +409.5 / +555.5 / +633.9
+     - ≥ 0
+   * - hold WNS SS / TT / FF (ps), both modes
+     - +8.3 / +8.6 / +4.3
+     - +9.3 / +8.7 / +4.0
+     - ≥ 0
+   * - hold at the change's endpoints at FF, func / shift (ps,
+       flow/eco_endpoints.tcl)
+     - +30.0 / +89.8
+     - +19.4 / +19.4 (``hold_level/SI``)
+     - ≥ 0
+   * - setup at the change's endpoints at SS, func (ps)
+     - +157.6 (``scaled_amplitude[11]``)
+     - +196.4 (``ahb_hrdata[8]``)
+     - ≥ 0
+   * - hold repair before the route: endpoints, placed, repaired (ps)
+     - 48, +27.5, no repair
+     - 33, −1.5, +15.6 with three buffers
+     -
+   * - p-stage setup slack at SS (flow's report)
+     - 157.6 ps
+     - 159.0 ps
+     - ≥ 100 ps
+   * - port registers against the mean clk arrival at SS, worst (sign-off)
+     - 19.8 ps of 493
+     - 19.9 ps of 493
+     - 44.4 ps
+   * - static IR drop VDD / VSS (sign-off)
+     - 2.117% / 2.957%
+     - 2.117% / 2.957%
+     - 3%
+   * - coverage lines / branches, mutants all / control (sign-off)
+     - 97.7% / 95.0%, 96.7% / 90.0%
+     - 97.8% / 95.3%, 96.7% / 90.0%
+     - 90%, 85% / 70%
+
+Sign-off's lines for the two revisions, from the development build
+(``make eco-a-signoff`` and ``make eco-b-signoff``, recorded):
+
+.. code-block:: text
+
+   SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks passed on both final databases: scan shift through all 16
+chains with 0 mismatches, check_targets 4 of 4, check_floorplan 9 of 9 and
+the four-state reset run on the patched RTL. The views were written for
+both. The static drop on VSS is 2.9567% of VDD in both revisions against
+2.9566% in the base's release run, at the same point at the south end of the
+beam-bank column (20.7 mV at ``beam_bank[0]``), so ECO A adds 0.0001% there
+and ECO B nothing more. On VDD the drop is 2.1153% in the base, 2.1169%
+with ECO A and 2.1173% with ECO B.
+
+ECO B's eight new registers joined the nearest leaves of their clocks and
+chains: the clk chains 12 and 13 grew to 903 and 904 registers and the hclk
+chain 15 from 411 to 417, and scan shift passed through all of them. The
+worst hold endpoint of the change at FF is the hclk chain's splice into
+``hold_level/SI`` (+19.4 ps); the route stage had put three buffers in
+front of the endpoints that placement estimates gave −1.5 ps. Mutants left
+the same three survivors in both revisions as in the base (numbers 11, 99
+and 103, doc/verification.rst).
+
+What failed on the way to 1.1:
+
+- The first ECO B change, tried on the release 1.0 ECO A database while the
+  new ECO A was routing, stopped in its random simulation:
+  ``eco: 1 registers or ports take another function than in the netlist:
+  {ahb_hrdata[9]}``. That database had no revision code 2 in bit 9; on the
+  new ECO A database the same recipe agreed on every register and port.
+- ECO B's first patch let a flush end a hold, as in release 1.0. The review
+  of the amended section (E11) showed a flush taken one clk cycle after a
+  mismatch ends a hold of 0.89 ns, which ``u_hold_sync`` misses. The patch
+  was changed before ECO B was synthesized for the route, so no layout was
+  made of the first patch; the testbench's existing hold tests, which ended
+  holds with 0x5, were changed to 0xC and 0xD.
+- The first sign-off of the amended ECO B failed ``frozen``: ``fail
+  placement: 3 changes: _134393_ (removed), _166447_ (removed), _166448_
+  (removed)``. The three gates computed the command sender's start and queue
+  from two command bits. The copied cones of the three-bit sender left them
+  without a reader, and the change stage removes such gates rather than
+  leave them dead. They are listed under ``except`` in ECO B's ``[frozen]``
+  table with that reason; no start cell moved.
+- The next sign-off failed ``rtl``: ``96 of 14023 registers' next states
+  differ from the RTL: cw_addr[0], ...`` with ``9 registers of the final
+  netlist have no partner: u_lane[0].u_mac_lane.amp_pp_hi[17], ...,
+  u_walker.beam_step[0] and 4 more``. For this revision the check went on
+  from its first read of the RTL to an optimised one (its folder holds
+  ``read_slang-optimised``, which ECO A's and release 1.0's do not), and
+  there the walker's step table has no registers. Synthesis folds that table,
+  a case on ``rank_m1`` and ``beams_code``, into a ROM whose read port takes
+  in those two registers, so ``beam_step`` and ``tap_step`` are registers of
+  the netlist only. Why the check left its first read for this revision was
+  not found. With the two RTL registers listed under ``[[retimed]]`` the
+  check passed, but it says that 25 of the registers behind them
+  (``cw_addr`` bits among them) never changed in its 64 random runs, so the
+  rtl check leaves them unjudged. They are judged by ``equiv``, which proves
+  the final netlist equal to the resynthesized patched RTL, and by the
+  testbench on the netlist (``gatesim``).
+- ``make eco-b`` stopped after the route at the revision's design.json,
+  because the release 1.0 bench patch of ECO B no longer applied on the
+  amended ECO A bench. The new bench patch was in place for the sign-off.
+
+What failed on the way to 1.0
+-----------------------------
 
 - The first ECO A route ran the router on the whole database. It swept the
   die at the cost of a full route: 35 min and 35 GB for the first pass,
@@ -137,8 +293,8 @@ signed off both again (``SIGNOFF PASS``, 28 passed each, with ``lock`` not
 applicable in that clone). ECO A's route took about 700 s there once it had
 the lock, ECO B's 866 s.
 
-ECO A
------
+ECO A, release 1.0
+------------------
 
 ``make eco-a`` at eight threads (flow files of commit 3e356cb), sign-off by
 ``make eco-a-signoff`` (``signoff run signoff/jasmine_csid_eco_a.toml
@@ -214,8 +370,8 @@ four-state reset run on the patched RTL. The views (GDS, netlist, LEF,
 Liberty at SS, TT and FF, SPEF per corner, SDC per mode) were written,
 one session a corner.
 
-ECO B
------
+ECO B, release 1.0
+------------------
 
 ``make eco-b`` at eight threads on ECO A's signed-off database (flow files
 of commit 3e356cb), sign-off by ``make eco-b-signoff``:
