@@ -264,3 +264,13 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 deck markers, 0 routing markers; SIGNOFF PASS
      - 14,851
      - eco.rst
+   * - release 1.1 rehearsal, clean clone of commit c2fcfcc, base build
+       copied from release 1.0 (base, ECO A and ECO B)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS for all three, lock compared
+     - 14,851
+     - eco.rst

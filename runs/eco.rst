@@ -163,6 +163,27 @@ front of the endpoints that placement estimates gave −1.5 ps. Mutants left
 the same three survivors in both revisions as in the base (numbers 11, 99
 and 103, doc/verification.rst).
 
+A rehearsal of the release run followed, on a clean clone of commit c2fcfcc
+under the working area, so that sign-off found the locked limits and compared
+them. Its build folder started with the base's stages copied from release
+1.0's run (runs/release.rst), whose databases are the frozen base's bit for
+bit; ``make signoff`` then rebuilt the stale reports and views of the base
+and ran everything after them. It is not the release run, which must start
+from an empty folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS jasmine_csid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff`` ended without error, and the own checks of all three
+revisions passed. Both changes' ``5_eco.odb`` and ``6_final.odb`` had the
+same SHA-256 as on the development build. ECO A's route took 2,401 s there,
+including its wait for the base's sign-off, and ECO B's waited for ECO A's
+sign-off in the same way. A clean-clone ``.ci/run`` ran beside the rehearsal's
+first hour and passed 7 of 7 in 1,576 s.
+
 What failed on the way to 1.1:
 
 - The first ECO B change, tried on the release 1.0 ECO A database while the
