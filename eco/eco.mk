@@ -6,7 +6,7 @@ ECO_B_PATCHES := $(addprefix eco/eco_b/,rtl.patch model.patch cases.patch bench.
 ECO_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 ECO_JOBS := $(if $(THREADS),$(THREADS),1)
 
-.PHONY: eco-a-source eco-b-source eco-a-bench eco-b-bench
+.PHONY: eco-a-source eco-b-source eco-a-bench eco-b-bench eco-b-meets
 
 # $(1) revision folder, $(2) patches; a patch that does not apply exactly stops the target
 define eco_patch
@@ -85,3 +85,7 @@ eco-a-bench: eco-a-source
 
 eco-b-bench: eco-b-source
 	$(call eco_bench,eco_b)
+
+# cycles in which two requests of ECO B's table of meeting outcomes coincide, counted over every bench run
+eco-b-meets: eco-b-source
+	bash scripts/eco_meets.sh $(B)/eco_b/src $(B)/eco_b/meets $(ECO_JOBS)
