@@ -210,11 +210,45 @@ patched RTL with one fault switched on:
    * - the hold drops the next report instead of the held one
      - ``hold_read_ahead`` (as a time-out, not a named check)
 
-Two outcomes of ECO B are not exercised. A resume and a mismatch in the same
-clk cycle were never made to meet at the ports: in ``hold_resume_scan`` the
-resume arrived 9 to 16 clk edges after the flag was set, and the held
-report's last mismatch came within 2 edges (5 with a long report). A set of
-HOLD in the same hclk cycle as the refresh request was not aimed at either.
+Which requests of the table "Outcomes of ECO B where requests meet" in the
+specification really meet is counted by ``make eco-b-meets``
+(scripts/eco_meets.sh). It adds a monitor for each meeting to a copy of ECO
+B's patched RTL, runs the twelve bench runs on that copy and prints, for each
+meeting, the clock cycles in which it occurred and the runs that made them.
+It fails when a monitor's line is not found in the RTL (seen with a copy of
+the walker whose hold condition was written differently), when the build
+fails, or when a run does not pass. On commit e3bc79b it gave:
+
+.. code-block:: text
+
+   MEET flush_with_mismatch: 4 cycles, in test=hold_bound,...,hold_set_clear (4)
+   MEET resume_with_mismatch: 0 cycles
+   MEET resume_with_hold_start: 0 cycles
+   MEET hold_set_with_clearing_write: 4 cycles, in test=hold_bound,...,hold_set_clear (1) test=hold_resume_scan,...,hold_read_ahead (3)
+   MEET hold_set_with_refresh_request: 0 cycles
+
+Two outcomes of ECO B are therefore not exercised:
+
+- A resume and a mismatch in the same clk cycle. A resume is written only
+  after HELD reads 1, so it reaches the walker two hclk edges, two AHB
+  transfers and a command crossing after the hold started. The held report's
+  reads end sooner: the walker stops fetching when its current pass ends, and
+  drops a read that has not been granted. In ``hold_resume_scan`` the resume
+  arrived 9 to 16 clk edges after the flag was set, and the held report's
+  last mismatch came within 2 edges (5 with a long report). Holding the held
+  report's reads back with a long report written to the same payload SRAM
+  (ingress writes win the bank) was tried on a scratch copy of the bench with
+  reports of several shapes; no read was still waiting when the resume
+  arrived.
+- A set of HOLD in the same hclk cycle as the refresh request. The flag is
+  cleared while the clk reset is high, and the refresh request rises only
+  after that reset ends, both through two-stage synchronizers into the hclk
+  domain. In simulation, where a synchronizer never takes an extra edge,
+  HELD has fallen before the refresh request rises. The same term clears
+  HOLD for a clearing write and for the refresh request, and its meeting
+  with a set (the set wins) is exercised four times through the clearing
+  write.
+
 ``hold_read_ahead`` names reports 2, 13 and 20 of the ``mixed`` case, found by
 running the model over the cases, so it must be checked again if the cases
 are generated anew. A copy of the walker that releases a report before its
