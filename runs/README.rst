@@ -274,3 +274,31 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 deck markers, 0 routing markers; SIGNOFF PASS for all three, lock compared
      - 14,851
      - eco.rst
+   * - release 1.1, base (clean clone of commit f0e84e4 with the locked
+       limits beside it, one ``make signoff``)
+     - sign-off
+     - +18.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS, lock compared
+     - 14,836
+     - release.rst
+   * - release 1.1, ECO A (same run)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS, lock compared
+     - 14,844
+     - release.rst
+   * - release 1.1, ECO B (same run)
+     - sign-off
+     - +19.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS, lock compared
+     - 14,851
+     - release.rst

@@ -184,6 +184,12 @@ including its wait for the base's sign-off, and ECO B's waited for ECO A's
 sign-off in the same way. A clean-clone ``.ci/run`` ran beside the rehearsal's
 first hour and passed 7 of 7 in 1,576 s.
 
+The release run, one ``make signoff`` on a clean clone of commit f0e84e4
+from an empty build folder with the locked limits beside it, then gave
+SIGNOFF PASS for all three revisions with the lock compared, in 15,114 s, and
+made every database of both changes again bit for bit (release.rst). ECO A's
+route took 2,059 s there, with its wait for the lock, and ECO B's 895 s.
+
 What failed on the way to 1.1:
 
 - The first ECO B change, tried on the release 1.0 ECO A database while the

@@ -1,5 +1,177 @@
-Release 1.0 run
-===============
+Release runs
+============
+
+Each release is one ``make signoff`` on a clean clone of its commit, from an
+empty build folder. Release 1.1 is recorded first.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f0e84e4. One ``make signoff`` on a clean clone of that
+commit, made under the project's working area so that the locked limits lay
+beside it as CI has them, with an empty build folder, built and signed off
+the base, the amended ECO A and ECO B, their views and their own checks. It
+ended ``make signoff rc=0`` after 15,114 s (4 h 12 min).
+
+The run
+^^^^^^^
+
+The run is the same as release 1.0's (below): the base to GDS and views,
+then ``make -k -j 2 signoff-base eco-a-signoff eco-b-signoff``, with the ECO
+routes and the three sign-off runs taking turns on one lock. The machine's
+peak use was 40,093 MiB, during the base's detailed route. For its first 70
+minutes, from synthesis to the start of the detailed route, testbench builds
+of up to three compile jobs ran beside it; after that it ran alone.
+
+.. code-block:: text
+
+   SIGNOFF PASS jasmine_csid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff rc=0 elapsed=15,114 s
+
+Sign-off's ``lock`` check compared the project's limits with the locked ones
+in each of the three runs and passed (``PASS  lock  2 of 2 items passed``);
+in release 1.0's run it was not applicable. Each revision's own checks
+passed on its final database: scan shift through all 16 chains with 0
+mismatches (``SCAN SHIFT PASS``), targets 4 of 4, floorplan 9 of 9 and the
+four-state reset run (``FOUR STATE PASS``). ``--record`` wrote the same
+figures to runs/signoff.csv as those committed for all three revisions, so
+the file did not change.
+
+Stage times
+^^^^^^^^^^^
+
+Wall times from the run's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 204 s
+   * - floorplan, power grid
+     - 6 s, 85 s
+   * - global placement with scan (4 threads)
+     - 1,091 s
+   * - placement
+     - 351 s
+   * - clock tree
+     - 453 s
+   * - global route
+     - 1,586 s
+   * - detailed route (14 threads)
+     - 4,104 s, 0 violations
+   * - ECO stage (no repair needed), finish, views (three corners)
+     - 1 s, 53 s, 300 s
+   * - base sign-off, then own checks
+     - about 21 min, then the own checks beside the ECO steps
+   * - ECO A: synthesis, change, route (with its wait for the lock), finish,
+       views
+     - 202 s, 32 s, 2,059 s, 59 s, 280 s
+   * - ECO B: synthesis, change, route, finish, views
+     - 205 s, 28 s, 895 s, 57 s, 325 s
+   * - ECO A sign-off, ECO B sign-off
+     - about 24 min, about 24 min
+   * - whole run
+     - 15,114 s (4 h 12 min)
+
+The base's stages took longer than in release 1.0's run (detailed route
+4,104 s against 3,761 s, global placement 1,091 s against 814 s); their
+databases were the same, bit for bit.
+
+Reproducibility
+^^^^^^^^^^^^^^^
+
+Every database of the run had the same SHA-256 as the one signed off from
+the development build folder: ``synth.v``, ``2_floorplan.odb``,
+``3_pdn.odb``, ``3_gpl.odb``, ``4_place.odb``, ``5_cts.odb``,
+``5_route.odb`` (b9c809fa...) and ``6_final.odb`` (5dc4eb64...), which are
+release 1.0's; ECO A's ``synth.v``, ``5_eco.odb`` (15fa6b30...) and
+``6_final.odb`` (5d072527...); and ECO B's ``synth.v``, ``5_eco.odb``
+(b2783671...) and ``6_final.odb`` (e15041a8...). The GDS files were not
+compared, since a GDS stream holds the time it was written.
+
+Results
+^^^^^^^
+
+Figures are sign-off's unless the flow's report is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO A
+     - ECO B
+   * - setup WNS func SS / TT / FF (ps)
+     - +18.7 / +169.3 / +245.1
+     - +19.0 / +169.4 / +246.0
+     - +19.0 / +169.1 / +244.5
+   * - setup WNS shift SS / TT / FF (ps)
+     - +408.7 / +554.5 / +632.7
+     - +408.7 / +554.5 / +632.7
+     - +409.5 / +555.5 / +633.9
+   * - setup and hold TNS, every mode and corner
+     - 0
+     - 0
+     - 0
+   * - hold WNS SS / TT / FF (ps), both modes
+     - +7.5 / +7.9 / +4.6
+     - +8.3 / +8.6 / +4.3
+     - +9.3 / +8.7 / +4.0
+   * - hold at the change's endpoints at FF, func (flow's
+       eco_endpoints.txt)
+     - –
+     - +30.0
+     - +19.4
+   * - port registers against the mean clk arrival at SS (ps), sign-off
+     - 19.7
+     - 19.8
+     - 19.9
+   * - port registers at SS (ps), flow's report: west, east, scan
+     - −7.7/+14.8, −5.2/+18.1, −13.8/+19.7
+     - −7.7/+15.0, −5.3/+18.7, −13.8/+19.8
+     - −7.5/+17.5, −5.4/+19.0, −13.9/+19.9
+   * - static IR drop VDD / VSS
+     - 2.1153% / 2.9566%
+     - 2.1169% / 2.9567%
+     - 2.1173% / 2.9567%
+   * - routing markers, DRC deck markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+     - 0, 0, clean
+   * - p-stage setup slack at SS, flow's report
+     - 160.9 ps
+     - 157.6 ps
+     - 159.0 ps
+   * - cells added, removed, resized, moved (limits 200 added, 1,119 moved)
+     - –
+     - 60, 0, 0, 0
+     - 58, 3, 0, 0
+   * - nets rerouted (sign-off's count)
+     - –
+     - 2,299
+     - 3,965
+   * - coverage lines / branches
+     - 97.6% / 94.9%
+     - 97.7% / 95.0%
+     - 97.8% / 95.3%
+   * - mutants all / control
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+
+What each change adds to the static drop on VSS, at the south end of the
+beam-bank column: ECO A 0.0001 points (2.9567% against 2.9566%), ECO B
+nothing more (2.9567%). The views (GDS, Verilog netlist, LEF abstract, Liberty at
+SS, TT and FF, each written in a session of its own, SPEF at each corner,
+the SDC of each mode) were built for all three revisions; none is
+committed.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 82d835c. One ``make signoff`` on a clean clone of that
 commit, with an empty build folder and the machine otherwise idle, built and
@@ -7,7 +179,7 @@ signed off the base, ECO A and ECO B, their views and their own checks. It
 ended ``make signoff rc=0`` after 13,754 s (3 h 49 min).
 
 The run
--------
+^^^^^^^
 
 ``make signoff`` builds the base to GDS and views, then runs
 ``make -k -j 2 signoff-base eco-a-signoff eco-b-signoff``: the base's
@@ -41,7 +213,7 @@ the three configurations) and passed for all three; CI, which runs the
 lock check, passed on the same commit in 1,093 s.
 
 Stage times
------------
+^^^^^^^^^^^
 
 Wall times from the run's log. The base stages ran one after another; the
 ECO steps overlapped as described above.
@@ -83,7 +255,7 @@ ECO steps overlapped as described above.
      - 13,754 s (3 h 49 min)
 
 Reproducibility
----------------
+^^^^^^^^^^^^^^^
 
 Every database of the run had the same SHA-256 as the one that was signed
 off earlier from the development build folder: ``synth.v``,
@@ -95,7 +267,7 @@ GDS files differ in their bytes, since a GDS stream holds the time it was
 written; they were not compared by layer.
 
 Results
--------
+^^^^^^^
 
 Figures are sign-off's unless the flow's report is named.
 
