@@ -147,6 +147,7 @@ $(subst _,-,$(1))-signoff: $(subst _,-,$(1)) $(subst _,-,$(1))-views
 	@status=0; \
 	flock $(B)/signoff.lock signoff run signoff/$(DESIGN)_$(1).toml --record || status=1; \
 	$$(MAKE) --no-print-directory $(subst _,-,$(1))-checks || status=1; \
+	$(if $(filter eco_b,$(1)),$$(MAKE) --no-print-directory eco-b-rtl-names || status=1;) \
 	exit $$$$status
 endef
 
@@ -155,6 +156,19 @@ $(B)/eco_a/6_final.odb: $(B)/eco_a/6_final.gds ;
 
 $(eval $(call eco_revision,eco_a,$(ECO_A_START),$(wildcard eco/eco_a/*.patch)))
 $(eval $(call eco_revision,eco_b,$(ECO_B_START),$(wildcard eco/eco_a/*.patch eco/eco_b/*.patch)))
+
+# sign-off's rtl check pairs registers by instance name, and the spare flops that carry ECO B's registers keep their
+# own, so the check runs again on a copy of the final database in which they take their registers' names
+.PHONY: eco-b-rtl-names
+$(B)/eco_b/names/6_final.odb: $(B)/eco_b/6_final.odb scripts/rtl_names.tcl
+	@mkdir -p $(dir $@)
+	NAMES_DB=$< NAMES_LISTING=$(B)/eco_b/reports/change_cells.txt NAMES_OUT=$@ \
+	  openroad -exit -no_init scripts/rtl_names.tcl > $(B)/logs/eco_b_names.log 2>&1 || { tail -20 $(B)/logs/eco_b_names.log; exit 1; }
+	@grep '^rtl_names' $(B)/logs/eco_b_names.log
+
+eco-b-rtl-names: $(B)/eco_b/names/6_final.odb
+	flock $(B)/signoff.lock signoff run signoff/$(DESIGN)_eco_b.toml --only rtl -D final=names/6_final \
+	  --out $(B)/signoff/$(DESIGN)_eco_b_names
 
 # trials of both changes by spares on a candidate base before it is routed: ECO A on the candidate, ECO B on the
 # trial ECO A, each to its spares, its endpoints' timing on placement estimates and its hold repair by delay spares

@@ -39,17 +39,17 @@ jasmine_csid_eco_b,bench_cycles,10251
 jasmine_csid_eco_b,bench_descriptor_latency,6
 jasmine_csid_eco_b,bench_lanes,4
 jasmine_csid_eco_b,bench_vector_cycles,60
-jasmine_csid_eco_b,cell_area_um2,14850.7
+jasmine_csid_eco_b,cell_area_um2,15132.9
 jasmine_csid_eco_b,core_area_um2,33591.7
 jasmine_csid_eco_b,die_area_um2,34437.4
 jasmine_csid_eco_b,excepted_endpoints,1184
 jasmine_csid_eco_b,exceptions,10
-jasmine_csid_eco_b,hold_slack_ns,0.004
+jasmine_csid_eco_b,hold_slack_ns,0.003601
 jasmine_csid_eco_b,max_delays_ns,4.664
 jasmine_csid_eco_b,period_ns,0.888
-jasmine_csid_eco_b,power_mw,110.822
-jasmine_csid_eco_b,setup_slack_ns,0.01897
+jasmine_csid_eco_b,power_mw,110.879
+jasmine_csid_eco_b,setup_slack_ns,0.005624
 jasmine_csid_eco_b,synth_cells,91727
-jasmine_csid_eco_b,timed_endpoints,58167
+jasmine_csid_eco_b,timed_endpoints,58427
 jasmine_csid_eco_b,vector_lane_cycles,240
-jasmine_csid_eco_b,wire_length_um,551810
+jasmine_csid_eco_b,wire_length_um,561615

@@ -341,32 +341,34 @@ Changes by spares on candidate 3
 --------------------------------
 
 ``make -j 2 eco-a-signoff eco-b-signoff`` on the signed-off base of the
-development build (change scripts of commit f6b1a8e):
+development build (change scripts of commit f6b1a8e), ECO B's route and
+sign-off in a later run of ``make eco-b-signoff``:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ECO A
-     - ECO B (change stage only)
+     - ECO B
    * - spares taken, of 200
      - 114: 46 nor2, 20 inv1, 20 nand2, 20 xnor2, 8 xor2
      - 105: 44 inv1, 27 nand2, 17 nor2, 5 aoi21, 4 aoi22, 8 flops
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0 (moved allowed up to 1,151)
-     - 0, 0, 0, 0
+     - 0, 0, 0, 0 (moved allowed up to 1,119)
    * - setup at the change's endpoints, SS (flow)
      - +175.5 ps
-     - –
+     - +132.1 ps
    * - hold at the change's endpoints, FF (flow)
      - +30.9 ps
-     - –
+     - +21.8 ps
    * - router markers
      - 0, with 7,405 nets routed again and every other wire held
-     - –
+     - 0, with 8,636 nets routed again and every other wire held
    * - route time
      - 1,208 s at fourteen threads, with its wait for the lock
-     - –
+     - 1,482 s at fourteen threads, beside the release run's first
+       stages
 
 ECO A's sign-off ended with ``SIGNOFF PASS jasmine_csid_eco_a: 29
 passed``, with ``frozen`` 7 of 7 keeping ``base_layers``, ``placement``,
@@ -382,12 +384,53 @@ shift through the 16 chains, targets 4 of 4, floorplan 15 of 15 (1,741
 spares left open, each tied and under its M2 keep-out) and the four-state
 run.
 
-ECO B's change stage took its 105 spares and named its eight new registers
-after their spare flops for ``equiv`` (flow/spare_names.py), but its route
-waited for the sign-off lock behind ECO A's sign-off and was stopped at the
-end of the session, so ECO B has no routed layout and no sign-off on
-candidate 3 yet.
+ECO B's sign-off ended with ``SIGNOFF FAIL jasmine_csid_eco_b: 28 passed;
+failed: rtl``. Every other check passed: ``frozen`` 7 of 7 with the same
+seven kinds kept and no exception, ``equiv`` 6 of 6 against the
+resynthesized patched RTL under the spare names, ``crossings`` 8 of 8
+(with ``synchroniser/parity_hold``), ``bench`` 16 of 16, ``gatesim`` 24 of
+24, ``drc``, ``lvs`` and ``routing`` 6 of 6. Slack at sign-off: setup +5.6,
++146.6 and +230.5 ps (func, SS, TT, FF), +371.7 ps at SS in shift; hold
++13.8, +15.5 and +3.6 ps. Static drop 2.12% on VDD and 2.45% on VSS. Power
+110.9 mW. Its own checks passed: scan shift through the 16 chains, targets
+4 of 4, floorplan 15 of 15 and the four-state run.
 
-runs/signoff.csv, which sign-off's ``--record`` writes, now holds the
-figures of the 2.0 base and ECO A sign-offs above; its ECO B rows are still
-those of release 1.1's run.
+ECO B's rtl check
+-----------------
+
+``rtl`` compares the final netlist with the patched RTL register by
+register, and pairs registers by instance name. ECO B's eight registers sit
+on spare flops, which keep their base names because ``frozen`` compares
+``placement`` and ``clock_tree`` by name (M5), so their RTL registers are
+listed under ``[[retimed]]``. On the trial layout of candidate 1 that
+passed 7 of 7. On candidate 3 it fails, the same way twice::
+
+   FAIL  rtl          4 of 6 items passed, 1878 s
+         fail registers: 1957 of 14035 registers' next states differ from the RTL: u_remap_xbar.rank_m1, bw_addr[0], ...
+         fail macros: 30 of 624 macro inputs differ from the RTL: u_beam_banks.beam_bank[6].sram.macro/ce_in, ...
+
+Only ``u_remap_xbar.rank_m1`` is reported as different. The check's list of
+unproved points gives the other 1,956 registers and the 30 macro inputs as
+unmatched, among them the walker's recoded state and the ``cw_enable`` bits
+that synthesis merged. scripts/rtl_names.tcl writes a copy of the final database in which the
+eight taken flops carry their registers' names, and nothing else changes.
+The same ``rtl`` check on that copy passes::
+
+   PASS  rtl          7 of 7 items passed, 552 s
+         note: not a full proof: 42 of 42920 compare points rest on 20000 random cycles (start_lane[2], start_lane[3], ...)
+
+The 42 points are those of the base and ECO A. The result is the same with
+the eight ``[[retimed]]`` entries kept or taken out. ``equiv`` passes
+against the resynthesized patched RTL on the real database.
+
+The failure is therefore in how the command pairs registers, not in the
+layout, and the metal-only change cannot rename the flops. signoff/pending
+holds ``jasmine_csid_eco_b:rtl`` with a reason starting 'tool:', which
+makes ECO B's verdict SIGNOFF OPEN rather than PASS, and ``make
+eco-b-rtl-names`` (part of ``make eco-b-signoff``) runs the check on the
+renamed copy in its place. scripts/rtl_names.tcl stops when a listed spare
+is missing or does not drive the net named after its register (seen with a
+listing that put ``cmd_resume`` on the flop of ``parity_hold``).
+
+runs/signoff.csv, which sign-off's ``--record`` writes, holds the figures
+of the 2.0 base and ECO A sign-offs above, and of ECO B's failing run.

@@ -1,11 +1,16 @@
 include = "signoff/jasmine_csid.limits.toml"
 design = "build/jasmine_csid/eco_b/design.json"
 
+# rtl pairs registers by instance name, so make eco-b-rtl-names runs it again with final = "names/6_final", a copy
+# whose taken spare flops carry their registers' names (scripts/rtl_names.tcl)
+[vars]
+final = "6_final"
+
 # the patched netlist names its new registers as the spare flops that carry them (flow/spare_names.py), since
 # equiv pairs registers by instance name and a taken spare keeps its own
 [files]
 synth = "build/jasmine_csid/eco_b/synth_spares.v"
-odb = "build/jasmine_csid/eco_b/6_final.odb"
+odb = "build/jasmine_csid/eco_b/$final.odb"
 gds = "build/jasmine_csid/eco_b/6_final.gds"
 
 # the parity hold wires spare cells of the rounding revision's islands; its eight registers are spare flops that
