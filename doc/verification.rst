@@ -206,7 +206,7 @@ patched RTL with one fault switched on:
    * - HOLD not set again after the first hold
      - ``hold_second``
    * - HOLD not cleared by the refresh request
-     - ``hold_both``, ``hold_rst_n``
+     - ``hold_both``, ``hold_rst_n``, ``hold_reset_meet``
    * - the hold drops the next report instead of the held one
      - ``hold_read_ahead`` (as a time-out, not a named check)
    * - the walker leaves its drain once the bank writes end, without
@@ -222,14 +222,15 @@ B's patched RTL, runs the twelve bench runs on that copy and prints, for each
 meeting, the clock cycles in which it occurred and the runs that made them.
 It fails when a monitor's line is not found in the RTL (seen with a copy of
 the walker whose hold condition was written differently), when the build
-fails, or when a run does not pass. On commit 9dc7593 it gave:
+fails, or when a run does not pass. With ``hold_reset_meet`` in the runs it
+gave:
 
 .. code-block:: text
 
-   MEET flush_with_mismatch: 4 cycles, in test=hold_bound,...,hold_set_clear (4)
+   MEET flush_with_mismatch: 4 cycles, in test=hold_bound,...,hold_reset_meet (4)
    MEET resume_with_mismatch: 1 cycles, in test=hold_resume_scan,...,hold_resume_meet (1)
    MEET resume_with_hold_start: 0 cycles
-   MEET hold_set_with_clearing_write: 4 cycles, in test=hold_bound,...,hold_set_clear (1) test=hold_resume_scan,...,hold_resume_meet (3)
+   MEET hold_set_with_clearing_write: 4 cycles, in test=hold_bound,...,hold_reset_meet (1) test=hold_resume_scan,...,hold_resume_meet (3)
    MEET hold_set_with_refresh_request: 0 cycles
 
 ``resume_with_hold_start`` counts a mismatch that starts a hold in the cycle
@@ -252,9 +253,10 @@ every other run. The outcome is the same at the ports whether or not the
 meeting happens, so only the count of ``make eco-b-meets`` shows that it was
 reached.
 
-A set of HOLD in the hclk cycle of the refresh request cannot occur, and
-``make eco-b-proofs`` proves it with SymbiYosys in two steps on ECO B's
-patched copy (formal/):
+A set of HOLD in the hclk cycle of the refresh request is reached by no
+run. ``make eco-b-proofs`` shows with SymbiYosys, in two steps on ECO B's
+patched copy (formal/), that it cannot occur once ``hresetn`` has been held
+low for four hclk cycles at power-up:
 
 - ``flag_refresh_apart`` runs on the patched top level with every hclk flop,
   every unit off the path from the payload port to the hold flag, the
@@ -268,8 +270,9 @@ patched copy (formal/):
   1.78 to 2.22 ns at any phase, changing from cycle to cycle. A synchronizer
   may take any change one hclk edge late. The clk reset takes effect by the
   third clk edge at power-up, and ``hresetn`` is low for the first four hclk
-  cycles. It proves that HOLD is never set in a cycle in which the refresh
-  request is high.
+  cycles and free after them, so every later ``hresetn`` is covered, of any
+  length and with or without ``rst_n``. It proves that HOLD is never set in
+  a cycle in which the refresh request is high.
 
 Both proofs are unbounded and take about two minutes together, and their
 covers show the flag and the refresh flop reached in either order and HOLD
@@ -277,10 +280,43 @@ set right after the refresh request falls. They failed on a walker whose
 hold flag survives the clk reset (step 2), on a refresh flop without reset
 (step 27) and on a hold level crossed through three stages (step 33). The
 hclk proof also fails when only three clk edges of separation are assumed,
-and when ``hresetn`` lasts two or three hclk cycles at power-up. The
-specification asks for four when both resets are asserted together but
-allows two for ``hresetn`` alone, so from power-up state the meeting rests on
-that four-cycle reset. CI runs the proofs.
+and when ``hresetn`` lasts two or three hclk cycles at power-up. In the
+counterexamples of the shorter resets the refresh flop is high from its
+power-up value, which the proof leaves free until the first clk reset, and
+the hclk side samples it together with a high flag. The specification allows
+``hresetn`` as short as two hclk cycles, so the meeting can occur from that
+power-up state only. After a hold it cannot, with resets of any legal
+length, because ``hold_level`` and the refresh request are taken from the
+flag and the refresh flop at the same hclk edges, and those two are never
+high within three clk edges of each other. CI runs the proofs.
+
+``hold_reset_meet`` brings the specification's row "both resets and a held
+walker" to the ports at the shortest reset lengths. Each step holds the
+walker on report 0, 2, 4 or 6 of the ``hold`` case and asserts ``rst_n`` for
+four clk cycles and ``hresetn`` for two or three hclk cycles, with ``rst_n``
+falling from 2.3 ns before ``hresetn`` to just before its release in steps
+of half a clk cycle (32 steps). Three more steps hold ``hresetn`` low for
+four cycles. The clear of the flag is taken as the clk edge after
+``pl_tready`` falls. STATUS is read in every hclk cycle from the release, and
+the test requires:
+
+- HELD to fall at the second hclk edge after the clear, and HOLD to be set
+  in the first hclk cycle exactly when HELD is still 1 there
+- every read to follow the HOLD table from the read before it, so that HOLD
+  is cleared in each cycle of the refresh request unless it is set in it
+- HOLD and HELD at 0 once STATUS bit 8 has fallen, and in every read of the
+  steps with four cycles of ``hresetn``
+- CTRL at 0, and a clean report walked whole without a resume once the
+  profiles are committed again
+
+HOLD was set in the first cycle in 9 of the 14 steps with two hclk cycles of
+``hresetn`` and in 8 of the 18 with three, and the refresh request then
+cleared it. The request rose two hclk cycles after the set at the nearest,
+so ``make eco-b-meets`` counts no meeting. The test fails on a copy of the
+register file without the refresh clear, at the first step that sets HOLD.
+A copy in which a clear wins over a set in the same cycle passes it, because
+no run brings the set and the refresh request together. ``hold_set_clear``
+catches that copy through the clearing write.
 
 ``hold_last_read`` catches a walker that releases a report before its reads
 return. It sends report 20 of the ``mixed`` case with bad parity in part-2
