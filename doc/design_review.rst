@@ -345,7 +345,9 @@ to E18.
        flight; software reads HOLD after STATUS bit 8 has fallen and reads
        HELD to learn whether the walker is held
      - ``hold_both``: both resets at minimum length with the walker held,
-       STATUS read every hclk cycle until bit 8 falls; ``hold_resume_hresetn``:
+       STATUS read every hclk cycle until bit 8 falls; ``hold_reset_meet``:
+       ``hresetn`` of 2, 3 and 4 hclk cycles against 32 offsets of ``rst_n``,
+       every read checked against the HOLD table; ``hold_resume_hresetn``:
        ``hresetn`` 2 to 6 hclk edges after 0xC
    * - E14
      - The plan did not say what becomes of the held report's coefficient
