@@ -377,3 +377,30 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 deck markers, 0 routing markers; SIGNOFF PASS, lock compared
      - 15,132.9
      - spares.rst
+   * - release 2.0, base (clean clone of commit 7433d74, one ``make signoff``)
+     - sign-off
+     - +5.8
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 15,133
+     - release.rst
+   * - release 2.0, ECO A by spares (same run)
+     - sign-off
+     - +5.9
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF PASS
+     - 15,133
+     - release.rst
+   * - release 2.0, ECO B by spares (same run)
+     - sign-off
+     - +5.9
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 deck markers, 0 routing markers; SIGNOFF OPEN (rtl, 'tool:' row)
+     - 15,133
+     - release.rst

@@ -2,7 +2,222 @@ Release runs
 ============
 
 Each release is one ``make signoff`` on a clean clone of its commit, from an
-empty build folder. Release 1.1 is recorded first.
+empty build folder. Release 2.0 is recorded first.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 7433d74. One ``make signoff`` on a clean clone of that
+commit, made under the project's working area so that the locked limits lay
+beside it, with an empty build folder, built the spare-island base, ECO A by
+spares on it and ECO B by spares on ECO A, with their views, and ran their
+sign-offs and own checks. It was started 1 minute into a session. Two hours
+into the run, before any sign-off began, signoff/pending of the clone was
+replaced by that of commit 9b20e81, which adds the 'tool:' row for ECO B's
+``rtl`` check (runs/spares.rst, section ECO B's rtl check). No step of the
+flow reads that file, and the base's and ECO A's sign-offs have no row in
+it. The run ended ``make signoff rc=0`` after 24,078 s (6 h 41 min).
+
+The run
+^^^^^^^
+
+As in release 1.1, the base runs to GDS and views, then ``make -k -j 2
+signoff-base eco-a-signoff eco-b-signoff``, with the ECO routes and the
+three sign-off runs taking turns on one lock. In its first 70 minutes ECO B's
+route and sign-off of the development build ran beside it. During the base's
+detailed route a sign-off ``rtl`` check of about 5 GB ran beside it for 20
+minutes, and the machine's use peaked at 45,859 MiB of 47 GB, the highest of
+the run. CI's ``.ci/run`` on a clean clone of commit e5afe83 ran beside the
+base's views and sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS jasmine_csid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN jasmine_csid_eco_b (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff rc=0 elapsed=24078 s
+
+Stage times
+^^^^^^^^^^^
+
+Wall times from the run's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 272 s
+   * - floorplan, power grid, spare islands
+     - 9 s, 93 s, 11 s
+   * - global placement with scan (4 threads)
+     - 1,234 s
+   * - placement
+     - 462 s
+   * - clock tree
+     - 913 s
+   * - global route
+     - 2,645 s
+   * - detailed route (14 threads), then the mend stage
+     - 4,977 s, 0 markers after eight passes (29,651, 3,901, 2,779, 103,
+       13, 3, 3, 0); the mend found no marker (53 s)
+   * - repair on the routed database
+     - 2,631 s: 11 pins over the slew limit repaired, 119 nets routed
+       again, 0 markers
+   * - finish, views (three corners)
+     - 71 s, 464 s
+   * - base sign-off, then own checks
+     - 2,071 s, then the own checks beside the ECO steps
+   * - ECO A: synthesis, change, route (with its wait for the lock behind
+       the base's sign-off), finish, views
+     - 291 s, 56 s, 3,458 s (0 markers, 7,336 nets routed again), 72 s,
+       434 s
+   * - ECO B: synthesis, change, route, finish, views
+     - 287 s, 57 s, 1,383 s (0 markers, 9,075 nets routed again), 82 s,
+       421 s
+   * - ECO A sign-off, ECO B sign-off
+     - 1,929 s, 1,951 s
+   * - whole run
+     - 24,078 s (6 h 41 min)
+
+Global route is not repeatable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every database up to the clock tree had the same SHA-256 as that of the
+development build (``synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``,
+``3_spares.odb``, ``3_gpl.odb``, ``4_place.odb``, ``5_cts.odb``). The global
+route's did not: with the same inputs and the same eight threads, its log
+was the same line for line, but the guide of one net differed (10 lines of
+``5_grt.guide``). The detailed route then saw 29,651 markers after its
+first pass against 29,436, and every later database differs. The figures of
+this run are therefore its own, close to but not the same as those of the
+development build in runs/spares.rst. In release 1.1's run the global
+route's database was not among those compared.
+
+Results
+^^^^^^^
+
+Sign-off's ``lock`` compared the project's limits with the locked ones in
+each of the three runs and passed (2 of 2). Each revision's own checks
+passed on its final database: scan shift through all 16 chains (``SCAN
+SHIFT PASS``), targets 4 of 4, floorplan 15 of 15 with the spare rules and
+the four-state reset run (``FOUR STATE PASS``). ``frozen`` kept
+``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` in both changes with no exception, and
+``equiv`` passed 6 of 6 in both against the resynthesized patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Base
+     - ECO A
+     - ECO B
+   * - setup func SS / TT / FF (ps)
+     - ≥ 0
+     - +5.8 / +147.4 / +229.8
+     - +5.9 / +149.3 / +229.4
+     - +5.9 / +147.2 / +229.6
+   * - setup shift SS / TT / FF (ps)
+     - ≥ 0
+     - +371.1 / +530.0 / +615.4
+     - +371.2 / +530.1 / +615.4
+     - +372.3 / +531.1 / +616.4
+   * - hold SS / TT / FF (ps), both modes
+     - ≥ 0
+     - +13.9 / +15.6 / +3.1
+     - +14.4 / +15.2 / +2.1
+     - +13.6 / +16.5 / +3.8
+   * - static IR drop VDD / VSS
+     - ≤ 3% (≤ 2.8% asked of the 2.0 base)
+     - 2.12% / 2.45%
+     - 2.12% / 2.45%
+     - 2.12% / 2.45%
+   * - power at TT on the workload
+     - –
+     - 110.8 mW
+     - 110.9 mW
+     - 110.9 mW
+   * - cells added, removed, resized, moved
+     - ≤ 200 added, ≤ 1% moved
+     - –
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off)
+     - –
+     - –
+     - 3,777
+     - 4,389
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - coverage lines / branches
+     - ≥ 90%
+     - 97.6% / 94.9%
+     - 97.7% / 95.0%
+     - 97.8% / 95.3%
+   * - mutants all / control
+     - ≥ 85% / 70%
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+   * - spares taken (flow), against 200 added cells
+     - ≤ 200
+     - –
+     - 114: 46 nor2, 20 inv1, 20 nand2, 20 xnor2, 8 xor2
+     - 105: 44 inv1, 27 nand2, 17 nor2, 5 aoi21, 4 aoi22, 8 flops
+   * - setup at the change's endpoints at SS, hold at FF (flow, func)
+     - ≥ 0
+     - –
+     - +172.8 ps, +30.7 ps
+     - +140.7 ps, +21.7 ps
+   * - port registers against the mean clk arrival at SS (flow)
+     - ≤ 44.4 ps
+     - 27.2 ps
+     - 28.5 ps
+     - 28.2 ps
+   * - p-stage setup reserve at SS (flow)
+     - ≥ 100 ps
+     - 174.3 ps
+     - 172.8 ps
+     - 172.7 ps
+   * - die area
+     - ≤ 34,440 um²
+     - 34,437 um²
+     - 34,437 um²
+     - 34,437 um²
+   * - SLVT share (scripts/check_targets.tcl)
+     - ≤ 32%
+     - 12.66%
+     - 12.66%
+     - 12.66%
+   * - utilization at the floorplan, with and without the spares
+     - –
+     - 46.68%, 45.97%
+     - 46.68%, 45.97%
+     - 46.68%, 45.97%
+   * - latency, vector spacing × lanes (bench)
+     - ≤ 7 cycles, ≤ 240
+     - 6 cycles, 60 × 4 = 240
+     - 6 cycles, 60 × 4 = 240
+     - 6 cycles, 60 × 4 = 240
+
+ECO B's ``rtl`` check is open under the 'tool:' row. The run's commit
+precedes ``make eco-b-rtl-names``, so the stand-in ran after the ECO B
+route, on the run's own final database with the scripts of commit 9b20e81
+(scripts/rtl_names.tcl, ``signoff run signoff/jasmine_csid_eco_b.toml
+--only rtl -D final=names/6_final``): ``PASS  rtl  7 of 7 items passed``,
+with 42 of 42,920 points on random cycles as in the base.
+
+runs/signoff.csv holds the figures that ``--record`` wrote in this run for
+all three revisions, and runs/layout.png is the picture of its base. The
+views (GDS, netlist, LEF abstract, Liberty at SS, TT and FF, each written in
+a session of its own, SPEF at each corner, the SDC of each mode) were built
+for all three revisions; none is committed.
 
 Release 1.1
 -----------
