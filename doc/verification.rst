@@ -254,9 +254,10 @@ meeting happens, so only the count of ``make eco-b-meets`` shows that it was
 reached.
 
 A set of HOLD in the hclk cycle of the refresh request is reached by no
-run. ``make eco-b-proofs`` shows with SymbiYosys, in two steps on ECO B's
-patched copy (formal/), that it cannot occur once ``hresetn`` has been held
-low for four hclk cycles at power-up:
+simulation run. ``make eco-b-proofs`` shows with SymbiYosys, in two steps on
+ECO B's patched copy (formal/), that it cannot occur once ``hresetn`` has
+been held low for four hclk cycles at power-up, and a third step reaches it
+from the power-up state with a shorter ``hresetn`` and proves its outcome:
 
 - ``flag_refresh_apart`` runs on the patched top level with every hclk flop,
   every unit off the path from the payload port to the hold flag, the
@@ -273,6 +274,12 @@ low for four hclk cycles at power-up:
   cycles and free after them, so every later ``hresetn`` is covered, of any
   length and with or without ``rst_n``. It proves that HOLD is never set in
   a cycle in which the refresh request is high.
+- The ``meet_prove`` and ``meet_cover`` tasks of ``hold_set_refresh`` run
+  the same model with ``hresetn`` low for only the first two hclk cycles,
+  the specification's minimum, and free after them. The cover reaches a set
+  of HOLD in a cycle of the refresh request at step 17 and HOLD read as 1
+  after it at step 25, and the unbounded proof shows that HOLD reads 1 after
+  every such cycle, as the table requires.
 
 Both proofs are unbounded and take about two minutes together, and their
 covers show the flag and the refresh flop reached in either order and HOLD
@@ -288,7 +295,9 @@ the hclk side samples it together with a high flag. The specification allows
 power-up state only. After a hold it cannot, with resets of any legal
 length, because ``hold_level`` and the refresh request are taken from the
 flag and the refresh flop at the same hclk edges, and those two are never
-high within three clk edges of each other. CI runs the proofs.
+high within three clk edges of each other. The outcome proof failed at step
+37 on a copy of the register file in which a clear wins over a set in the
+same cycle. CI runs the proofs.
 
 ``hold_reset_meet`` brings the specification's row "both resets and a held
 walker" to the ports at the shortest reset lengths. Each step holds the
@@ -316,7 +325,8 @@ so ``make eco-b-meets`` counts no meeting. The test fails on a copy of the
 register file without the refresh clear, at the first step that sets HOLD.
 A copy in which a clear wins over a set in the same cycle passes it, because
 no run brings the set and the refresh request together. ``hold_set_clear``
-catches that copy through the clearing write.
+catches that copy through the clearing write, and the outcome proof through
+the refresh request.
 
 ``hold_last_read`` catches a walker that releases a report before its reads
 return. It sends report 20 of the ``mixed`` case with bad parity in part-2

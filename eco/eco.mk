@@ -93,6 +93,8 @@ eco-b-meets: eco-b-source
 # Proofs on ECO B's patched copy. Every proof of formal/ must be proved and reach its covers, and a failed, undecided
 # or timed-out task fails the target.
 ECO_PROOFS := flag_refresh_apart hold_set_refresh
+ECO_PROOF_TASKS := $(foreach task,prove cover,flag_refresh_apart:$(task)) \
+  $(foreach task,prove cover meet_prove meet_cover,hold_set_refresh:$(task))
 
 eco-b-proofs: eco-b-source
 	rm -rf $(B)/eco_b/proofs
@@ -100,15 +102,15 @@ eco-b-proofs: eco-b-source
 	cp $(foreach proof,$(ECO_PROOFS),formal/$(proof).sby formal/$(proof).sv) $(B)/eco_b/proofs
 	ln -s $(abspath $(B)/eco_b/src/rtl) $(B)/eco_b/proofs/rtl
 	@cd $(B)/eco_b/proofs && status=0; \
-	for proof in $(ECO_PROOFS); do \
-	  for task in prove cover; do \
-	    start=$$(date +%s); \
-	    sby -f $$proof.sby $$task > $$proof.$$task.log 2>&1; \
-	    code=$$?; \
-	    result=$$(cut -d' ' -f1 $${proof}_$$task/status 2>/dev/null); \
-	    [ $$code -eq 0 ] || [ "$$result" != PASS ] || result=ERROR; \
-	    echo "$${result:-ERROR} $$proof $$task, $$(($$(date +%s) - start)) s"; \
-	    [ "$$result" = PASS ] || status=1; \
-	  done; \
+	for item in $(ECO_PROOF_TASKS); do \
+	  proof=$${item%%:*}; \
+	  task=$${item#*:}; \
+	  start=$$(date +%s); \
+	  sby -f $$proof.sby $$task > $$proof.$$task.log 2>&1; \
+	  code=$$?; \
+	  result=$$(cut -d' ' -f1 $${proof}_$$task/status 2>/dev/null); \
+	  [ $$code -eq 0 ] || [ "$$result" != PASS ] || result=ERROR; \
+	  echo "$${result:-ERROR} $$proof $$task, $$(($$(date +%s) - start)) s"; \
+	  [ "$$result" = PASS ] || status=1; \
 	done; \
 	exit $$status

@@ -76,13 +76,18 @@ module hold_set_refresh (
     end
   end
 
-  // hresetn is synchronous to hclk and low for the first four hclk cycles
+  // hresetn is synchronous to hclk and low for the first four hclk cycles, or for two in the meeting tasks
+`ifdef MEET
+  localparam [2:0] POWER_UP_CYCLES = 3'd2;
+`else
+  localparam [2:0] POWER_UP_CYCLES = 3'd4;
+`endif
   reg       hresetn = 1'b0;
   reg [2:0] hclk_edges = 3'd0;
 
   always @(posedge hclk) begin
-    if (hclk_edges != 3'd4) hclk_edges <= hclk_edges + 3'd1;
-    hresetn <= (hclk_edges == 3'd4) ? hresetn_next : 1'b0;
+    if (hclk_edges != POWER_UP_CYCLES) hclk_edges <= hclk_edges + 3'd1;
+    hresetn <= (hclk_edges == POWER_UP_CYCLES) ? hresetn_next : 1'b0;
   end
 
   // A synchronizer's first stage takes a change at the next hclk edge or, whenever it changed since the last
@@ -178,7 +183,21 @@ module hold_set_refresh (
 
   // driven by the script from u_regs
   wire hold_set;
+  wire hold_status;
 
+`ifdef MEET
+  // From the power-up state with two hclk cycles of hresetn the set can meet the refresh request. The set must
+  // win, so HOLD reads 1 after that cycle.
+  reg meet_last = 1'b0;
+
+  always @(posedge hclk) meet_last <= hresetn && hold_set && refresh_request;
+
+  always @* begin
+    if (meet_last) assert (hold_status);
+    cover (hresetn && hold_set && refresh_request);
+    cover (meet_last && hold_status);
+  end
+`else
   always @* begin
     if (hresetn) assert (!(hold_set && refresh_request));
   end
@@ -192,5 +211,6 @@ module hold_set_refresh (
     cover (hresetn && hold_set);
     cover (hresetn && hold_set && refresh_last);
   end
+`endif
 
 endmodule
