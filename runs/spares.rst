@@ -432,5 +432,16 @@ renamed copy in its place. scripts/rtl_names.tcl stops when a listed spare
 is missing or does not drive the net named after its register (seen with a
 listing that put ``cmd_resume`` on the flop of ``parity_hold``).
 
+The check was run again, unchanged, on release 2.0's ECO B database with
+the same command (signoff 1.6d). It failed in the same way in 838 s, and its
+notes name the pairs that it did not make::
+
+   note: 35 registers of the RTL have no partner: u_remap_xbar.rank_m1[1], u_remap_xbar.queue[6].head[2], u_walker.bitmap2_base[12], u_walker.state[3], u_walker.pass_kind[2] and 30 more
+   note: 40 registers of the final netlist have no partner: _166659_, _166660_, u_lane[0].u_mac_lane.amp_pp_hi[17], u_lane[1].u_mac_lane.amp_pp_hi[17], u_lane[2].u_mac_lane.amp_pp_hi[17] and 35 more
+
+The run on the renamed copy of the same database gives neither note, so
+besides the eight spare flops 27 more RTL registers lose their partner when
+the eight keep their base names.
+
 runs/signoff.csv, which sign-off's ``--record`` writes, holds the figures
 of the 2.0 base and ECO A sign-offs above, and of ECO B's failing run.
