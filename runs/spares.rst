@@ -439,9 +439,11 @@ notes name the pairs that it did not make::
    note: 35 registers of the RTL have no partner: u_remap_xbar.rank_m1[1], u_remap_xbar.queue[6].head[2], u_walker.bitmap2_base[12], u_walker.state[3], u_walker.pass_kind[2] and 30 more
    note: 40 registers of the final netlist have no partner: _166659_, _166660_, u_lane[0].u_mac_lane.amp_pp_hi[17], u_lane[1].u_mac_lane.amp_pp_hi[17], u_lane[2].u_mac_lane.amp_pp_hi[17] and 35 more
 
-The run on the renamed copy of the same database gives neither note, so
-besides the eight spare flops 27 more RTL registers lose their partner when
-the eight keep their base names.
+None of the 35 is one of ECO B's eight registers. They are the walker's
+recoded state, the merged ``cw_enable`` bits and a few parser and crossbar
+registers, and the run on the renamed copy of the same database pairs all
+of them, since it gives neither note. The eight base names thus also cost
+the pairing of registers that the change did not touch.
 
 runs/signoff.csv, which sign-off's ``--record`` writes, holds the figures
 of the 2.0 base and ECO A sign-offs above, and of ECO B's failing run.
