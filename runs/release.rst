@@ -95,6 +95,33 @@ this run are therefore its own, close to but not the same as those of the
 development build in runs/spares.rst. In release 1.1's run the global
 route's database was not among those compared.
 
+After the release the stage was run again on the release's clock tree
+database, from a copy of flow/global_route.tcl that also writes the first
+guide and, after each repair step, every instance with its cell, location
+and orientation. Two runs side by side at seven threads, a third beside a CI
+run and a pair that stopped after the first route all gave the same first
+guide, the same instances after every step, the same figures and the final
+guide of the development build. The release's ``5_grt.odb`` has the same
+instances too. It differs in one net alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Guide
+   * - ``_005369_``
+     - ``u_lane[3].u_mac_lane.ports[0].stored[18]/QN``, ``hold31859/A``,
+       ``_124208_/B``
+     - across its two gcell columns on M2 in the lower gcell row in the
+       release run, on M4 in the upper row in the five others
+
+The difference therefore arises in the incremental global route after the
+repair, in one run of six, and not in the placement or repair before it. No
+cause was found in the stage's settings, which are the same in every run.
+The OpenROAD issue "Global route non-determinism in sky130hd/microwatt"
+reports the same kind of fault.
+
 Results
 ^^^^^^^
 
