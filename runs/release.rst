@@ -114,10 +114,10 @@ instances too. It differs in one net alone:
      - ``u_lane[3].u_mac_lane.ports[0].stored[18]/QN``, ``hold31859/A``,
        ``_124208_/B``
      - across its two gcell columns on M2 in the lower gcell row in the
-       release run, on M4 in the upper row in the five others
+       release run, on M4 in the upper row in the four others
 
 The difference therefore arises in the incremental global route after the
-repair, in one run of six, and not in the placement or repair before it. No
+repair, in one run of five, and not in the placement or repair before it. No
 cause was found in the stage's settings, which are the same in every run.
 The OpenROAD issue "Global route non-determinism in sky130hd/microwatt"
 reports the same kind of fault.
