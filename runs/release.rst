@@ -100,8 +100,8 @@ database, from a copy of flow/global_route.tcl that also writes the first
 guide and, after each repair step, every instance with its cell, location
 and orientation. Two runs side by side at seven threads, a third beside a CI
 run and a pair that stopped after the first route all gave the same first
-guide, the same instances after every step, the same figures and the final
-guide of the development build. The release's ``5_grt.odb`` has the same
+guide. The three whole runs also gave the same instances after every step,
+the same figures and the final guide of the development build. The release's ``5_grt.odb`` has the same
 instances too. It differs in one net alone:
 
 .. list-table::
