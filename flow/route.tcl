@@ -20,21 +20,22 @@ if {![grt::have_routes]} {
 }
 
 # the technology lef has no antenna rules, so there is nothing to repair
-# The router stops after its eight passes of fixed and guide tiles (0 to 7). On the spare-island base it held 24
-# markers from the sixth pass on, and its ninth pass, the first of stubborn tiles, grew from 35 to 45 GB, past
-# the machine. What is left after the eighth pass is mended in the next stage (route_mend.tcl).
-set route_passes 8
+# The router stops after its eighth pass (0 to 7). On the spare-island base it held 24 markers from the sixth pass
+# on, and its ninth pass, the second on stubborn tiles, grew from 35 to 45 GB, past the machine. What is left
+# after the eighth pass is mended in the next stage (route_mend.tcl). -droute_end_iter names the last pass, not
+# the count: 5 ran passes 0 to 5.
+set last_pass 7
 file mkdir $build/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -output_maze $build/reports/route_maze.log \
   -drc_report_iter_step 1 \
-  -droute_end_iter $route_passes \
+  -droute_end_iter $last_pass \
   -verbose 1
 
 write_db $build/5_drt.odb
 set figures [open $build/reports/detailed_route.txt w]
-puts $figures "passes $route_passes"
+puts $figures "passes [expr {$last_pass + 1}]"
 puts $figures "violations [detailed_route_num_drvs]"
 close $figures

@@ -219,11 +219,11 @@ pin of an ``SDFHx1``. That pin's M2 bar runs along the bottom of the cell,
 36 to 54 nm above its edge, and in the five markers examined the flop stood
 with the bar under the M3 landing pad of a VSS via stack from M2 to M5, so
 that vias up from the bar came within the M3 spacing of the pad. The router cannot move a cell,
-and its ninth pass, the first on stubborn tiles, grew past the machine's
+and its ninth pass, the second on stubborn tiles, grew past the machine's
 memory.
 
-The route stage now stops after eight passes (flow/route.tcl,
-``-droute_end_iter 8``), and a new stage, flow/route_mend.tcl, mends what
+The route stage now stops after eight passes (flow/route.tcl), and a new
+stage, flow/route_mend.tcl, mends what
 is left, in at most three rounds of one session each: every marker at a pin
 moves that pin's cell along its row to the nearest free sites where the
 pin's shapes keep 0.1 um from every supply M3 pad, or, with no free sites in
@@ -241,6 +241,36 @@ under VSS pads moved one flop four sites along its row and the other, whose
 row was full, by the legalizer to the next row; each round ended with 0
 markers, in about 19 minutes a round, mostly the router's pin access, with
 a peak of 12.7 GB.
+
+Real markers came later, from candidate 3's global route (development
+build) routed with ``-droute_end_iter 5`` in a scratch folder. The router
+ran passes 0 to 5, with the counts of the whole route up to there (29,436,
+3,811, 2,892, 108, 9 and 2), in 3,699 s. Both markers left were M3 spacing
+to a VSS pad at the SE pin of an ``SDFHx1``, the case that the mend was
+written for. One round cleared them in 1,428 s:
+
+.. code-block:: text
+
+   markers_before 2
+   moved u_lane\[0\].u_mac_lane.ports\[11\].stored\[0\] SDFHx1_ASAP7_75t_L 246.186 32.670 to 245.970 32.670, for Metal Spacing at 247.140 32.909 on M3
+   still_under_pad u_lane\[0\].u_mac_lane.ports\[11\].stored\[0\]
+   moved u_lane\[2\].u_mac_lane.im_im_low\[6\] SDFHx1_ASAP7_75t_L 173.124 14.850 to 173.340 14.850, for Metal Spacing at 174.204 15.089 on M3
+   still_under_pad u_lane\[2\].u_mac_lane.im_im_low\[6\]
+   cells_moved 2
+   nets_rerouted 10
+   violations 0
+
+Each flop moved four sites, to the nearest free sites, which still left its
+pin under the pad, and the reroute of its 10 nets with 3,986 neighbours
+cleared the markers all the same. The timing of the mended database was not
+run.
+
+The same trial showed that ``-droute_end_iter`` names the last pass, not the
+number of passes: 5 ran six. The route stage had it at 8, so a route with
+markers left after pass 7 would have gone on to pass 8, the one that ran out
+of memory on candidate 2. It is now 7. Candidate 3 on the development build
+and the release 2.0 run reached 0 markers in pass 7 and stopped there, so the
+change leaves their routes as they were.
 
 Candidate 3
 -----------
