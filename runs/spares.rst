@@ -270,7 +270,10 @@ number of passes: 5 ran six. The route stage had it at 8, so a route with
 markers left after pass 7 would have gone on to pass 8, the one that ran out
 of memory on candidate 2. It is now 7. Candidate 3 on the development build
 and the release 2.0 run reached 0 markers in pass 7 and stopped there, so the
-change leaves their routes as they were.
+change leaves their routes as they were. The stage with 7, run again on the
+development build's global route at fourteen threads, gave the same counts
+after each of the eight passes and a ``5_drt.odb`` byte for byte the same
+as the one written with 8 (3,586 s).
 
 Candidate 3
 -----------
