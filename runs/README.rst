@@ -404,3 +404,32 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 deck markers, 0 routing markers; SIGNOFF OPEN (rtl, 'tool:' row)
      - 15,133
      - release.rst
+   * - release 2.0 clock tree database, global route run again (three
+       whole stages, two first routes only)
+     - global route
+     - −13.8
+     - −40.6
+     - +13.6
+     - 0
+     - –
+     - –
+     - release.rst
+   * - 2.0 candidate 3, detailed route stopped after six passes, then the
+       route mend
+     - route mend
+     - –
+     - –
+     - –
+     - –
+     - 2 routing markers, 0 after one mend round
+     - –
+     - spares.rst
+   * - 2.0 candidate 3, detailed route with its last pass at 7
+     - route
+     - –
+     - –
+     - –
+     - –
+     - 0 routing markers, database as with 8
+     - –
+     - spares.rst
