@@ -11,6 +11,9 @@ Clocks and resets
 
 ``clk`` (0.888 ns) and ``hclk`` (2.0 ns) are asynchronous, and both must run
 whenever either reset is asserted, because both resets act synchronously.
+``hclk`` may stop between AHB transfers while neither reset is asserted.
+Transfers wait for it, and while it is stopped the clk side holds up to 255
+events of each kind, so later events of that kind may not be counted.
 
 ``rst_n`` may be asserted and released at any time, asynchronously. It must
 stay low for at least 4 clk cycles. The UCI decoder needs no reset with it,
@@ -63,8 +66,8 @@ Timing at the boundary
 
 Times count from the mean clock arrival at the block's registers, and the
 port registers on each edge arrive within 30 ps of that mean. The flow
-balances them after the tree is built; the signed-off base reads at most
-19.7 ps at SS (west −7.7 to +14.8 ps, east −5.2 to +18.1 ps).
+balances them after the tree is built, and the signed-off base reads at most
+27.2 ps at SS.
 
 Power
 -----
@@ -73,10 +76,9 @@ The block's M9 straps are fed by the SoC's bumps at a 40 um pitch for each
 rail, each rail's bumps on a 40 um lattice from the die's south-west corner
 (supply rows at y = 15, 55 and 95 um, ground rows at 35, 75 and 115 um). The
 static IR drop inside the block is held to 3% of the supply on each rail;
-the signed-off base uses 2.12% on VDD and 2.96% on VSS with workload
+the signed-off base uses 2.12% on VDD and 2.45% on VSS with workload
 activity at TT, so the levels above must budget their own drop on top of
-that. The worst points are the two ends of the beam-bank column, and a
-ground bump row nearer the south edge would lower the VSS figure. The
+that. The worst points are the two ends of the beam-bank column. The
 power and drop figures rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -86,9 +88,9 @@ Test
 Scan is sixteen chains, fifteen on clk and one on hclk, with
 ``scan_in[15]`` and ``scan_out[15]`` on hclk. ``test_mode`` must be held
 high for the whole of a scan test, because it bypasses the reset
-synchronizer and enables every clock gate. In the base revision chains 0 to
-14 hold 902 or 903 registers each (even chains 902, odd chains 903) and
-chain 15 holds 411.
+synchronizer and enables every clock gate. Chains 0 to 14 hold 910 or 911
+registers each and chain 15 holds 427, spare flops included, in every
+revision.
 
 Revisions
 ---------
@@ -130,8 +132,7 @@ two-stage synchronizer, built from two abutted spare flops of one island.
 The reset rules are those of the base revision, with one addition: after
 ``hresetn`` alone, HOLD sets again if the walker is still held. ECO B's new
 registers are spare flops that were chain members in the base, so every
-revision has the same sixteen chains: fifteen clk chains of 910 or 911
-registers and one hclk chain of 427, spare flops included.
+revision has the same sixteen chains.
 
 Views
 -----

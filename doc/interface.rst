@@ -219,13 +219,14 @@ data before the beat moves, and never waits for ready before raising valid.
 reset is asserted.
 
 ``pl_tready`` can be low at any time. It is low until the profile copies have
-arrived after ``rst_n``, and it holds a part-1 beat while all eight payload
-slots are in use, while four descriptors are waiting behind ``dsc_tready``,
-or while the walker's job queue is full. Part-2 beats are accepted one a
-cycle. The part-1 parser and the walker never wait for each other, so
-descriptors keep flowing while vectors wait on ``vec_tready``, and vectors
-keep flowing while descriptors wait on ``dsc_tready``, until the slots or the
-job queue fill.
+arrived after ``rst_n``, and it is low in the cycle after every accepted
+part-1 beat. While all eight payload slots are in use, four descriptors are
+waiting behind ``dsc_tready``, or the walker's job queue is full, it holds
+every beat, so a part-1 beat is never accepted to wait. Part-2 beats are
+otherwise accepted one a cycle. The part-1 parser and the walker never wait
+for each other, so descriptors keep flowing while vectors wait on
+``vec_tready``, and vectors of reports whose packets have ended keep flowing
+while descriptors wait on ``dsc_tready``.
 
 Registers
 ---------
@@ -258,7 +259,9 @@ every register is 32 bits wide. Bits not listed read as 0 and ignore writes.
      - RO
      - 0
      - bits 3:0 profile n committed and valid, bits 7:4 profile n transfer
-       pending, bit 8 clk side asks for a refresh
+       pending (set by a COMMIT n write until its transfer is done; the
+       copies sent after ``hresetn`` and for a refresh do not set them),
+       bit 8 clk side asks for a refresh
    * - 0x010
      - REPORTS
      - RW
@@ -294,13 +297,17 @@ every register is 32 bits wide. Bits not listed read as 0 and ignore writes.
      - RW1
      - 0
      - write bit 0 = 1 to commit profile n; reads bit 0 committed and valid,
-       bit 1 transfer pending
+       bit 1 transfer pending (set by a COMMIT n write until its transfer is
+       done; the copies sent after ``hresetn`` and for a refresh do not set
+       it)
 
 RW1 registers act on a write of 1 and ignore a write of 0. The counters are
 32 bits wide and saturate at 0xFFFFFFFF. A write loads the written value, so
 software clears a counter by writing 0. A status transfer that arrives in
 the cycle of the write is added after the load, in the next cycle, so no
-event is lost.
+event is lost. An event reaches its counter within 16 hclk cycles while both
+clocks run, and events from the last 16 hclk cycles before ``rst_n`` or the
+release of ``hresetn`` may or may not be counted.
 
 .. list-table:: PROFILE n fields
    :header-rows: 1
@@ -444,13 +451,14 @@ Outcomes where requests meet
      - the next part-2 beat written after the command arrives carries the
        bad parity, whichever report it belongs to
    * - ``dsc_tready`` low
-     - descriptors wait in a four-entry queue; vectors keep flowing
+     - descriptors wait in a four-entry queue; vectors of reports whose
+       packets have ended keep flowing
    * - ``vec_tready`` low
      - every lane, the scheduler and the basis generator stall from the next
        cycle; descriptors keep flowing
    * - both east ports low
-     - both waits as above; once the job queue or the payload slots fill,
-       ``pl_tready`` holds the next part-1 beat
+     - both waits as above; once the descriptor queue, the job queue or the
+       payload slots fill, ``pl_tready`` holds the next beat
    * - counter write and status transfer in one cycle
      - the counter is loaded and the transfer is added
    * - ``rst_n`` and traffic
@@ -458,9 +466,11 @@ Outcomes where requests meet
        file keeps its values
    * - ``hresetn`` and traffic
      - reports already accepted finish with the profile they took;
-       counters restart from 0, and events from the last few cycles before
-       the release may or may not be counted
+       counters restart from 0, and events from the last 16 hclk cycles
+       before the release may or may not be counted
    * - a CTRL command and ``rst_n``
-     - a command that crosses while the clk domain is in reset is dropped
+     - a command that crosses while the clk domain is in reset is dropped,
+       and so is an INJECT taken before ``rst_n`` whose part-2 beat has not
+       been written
    * - a CTRL command and ``hresetn``
      - a pending command is dropped

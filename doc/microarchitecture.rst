@@ -82,8 +82,10 @@ Payload side
      - 1
      - one framing error
 
-The ingress accepts a part-1 beat only when ``prof_ready`` is high,
-``p1_hold`` is low and a payload slot is free.
+The ingress accepts a beat only when ``prof_ready`` is high, ``p1_hold`` is
+low and a payload slot is free, sampled a cycle earlier because ``pl_tready``
+is a register. The cycle after a part-1 beat is idle, because ``p1_hold``
+does not yet count that report.
 
 .. list-table:: ``csid_part1_parser``
    :header-rows: 1

@@ -130,8 +130,8 @@ either completed once or dropped, never repeated.
      - one whole profile (index, fields, valid bit) a transfer
    * - refresh
      - clk to hclk
-     - a level, high from the end of ``rst_n`` until all four profiles have
-       arrived
+     - a level, high from at most 4 clk and 3 hclk cycles after ``rst_n``
+       rises until all four profiles have arrived
    * - command
      - hclk to clk
      - flush and parity-inject commands
@@ -168,7 +168,7 @@ the order they started.
    * - Unit
      - Function
    * - ``csid_ingress``
-     - west skid buffer, packet framing, payload-slot allocation, part-2
+     - input register, packet framing, payload-slot allocation, part-2
        writes
    * - ``csid_part1_parser``
      - group sizes, omission level, malformed checks, descriptor, walker job
@@ -578,7 +578,8 @@ beat. Beats outside a packet are accepted and dropped. A beat with
 had ended early, and starts a new one.
 
 A packet whose length in beats differs from 1 + ⌈LEN/64⌉ has a framing
-error. Because the descriptor leaves before the packet ends, a framing error
+error. A packet ended by a part-1 beat has a framing error, whatever its
+length. Because the descriptor leaves before the packet ends, a framing error
 does not change it. The report's vectors are suppressed instead, and the
 framing-error counter records it. Part-2 beats beyond the 64th are dropped.
 A malformed or level-3 report still consumes its packet, and framing errors
@@ -618,7 +619,9 @@ The vector scheduler has a start slot every 240/LANES cycles and gives the
 slots to the lanes in turn, so a lane starts a vector every 240 cycles and
 the lanes stay staggered. A slot with no vector ready stays empty. The walker
 fills up to four coefficient slots ahead of the lanes, so with ``vec_tready``
-high a sustained stream of reports leaves one vector every 240/LANES cycles.
+high a sustained stream of reports leaves one vector every 240/LANES cycles
+when the input supplies each report's packet, and the idle cycle after its
+part-1 beat, within its vectors' start slots.
 A coefficient slot is released once the last vector of its report has
 finished phase A.
 
@@ -696,7 +699,7 @@ outside and the 27 ps of setup uncertainty:
    * - ``pl_*`` inputs
      - 400 ps
      - 461 ps
-     - input buffer to the skid and input registers of the ingress
+     - input buffer to the input registers of the ingress
    * - ``pl_tready``
      - 400 ps
      - 461 ps
@@ -752,12 +755,13 @@ core). Data flow west to east.
   behind them. The descriptor crosses the block through ``csid_desc_pipe``.
 - The test ports are on the south edge.
 
-Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
-straps over the core, and M8 and M9 straps, with M7 carrying only vias on the
-power nets. The SoC's bumps feed the M9 straps at a 40 um pitch for each
-rail. Static IR drop is at most 3% of the supply on each rail, with 3.5 mW
-for each 256x34 macro and 1.2 mW for each 64x28 macro. SLVT cells are at most
-32% of cells, and LVT is the main flavour.
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5, M6 and
+M7 straps over the core, and M8 and M9 straps. M7 carries straps of both
+nets at a 5 um pitch, and more ground straps over the bank column. The SoC's
+bumps feed the M9 straps at a 40 um pitch for each rail. Static IR drop is
+at most 3% of the supply on each rail, with 3.5 mW for each 256x34 macro and
+1.2 mW for each 64x28 macro. SLVT cells are at most 32% of cells, and LVT is
+the main flavour.
 
 The clk tree is built from the middle of the north edge and balanced over the
 whole core, so that port registers on the west and east edges arrive within
