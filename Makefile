@@ -27,7 +27,8 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn spares global-place place check-floorplan early power-sources check-power-sources clean FORCE
+.PHONY: synth floorplan pdn spares global-place place check-floorplan check-supplies early power-sources \
+  check-power-sources clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -64,12 +65,13 @@ $(B)/3_spares.odb: $(B)/spares.inputs
 	@grep '^spares:' $(B)/logs/spares.log
 
 $(B)/global_place.inputs: $(B)/3_spares.odb flow/global_place.tcl flow/scan.tcl flow/timing.tcl $(SETTINGS) \
-  $(wildcard constraints/*.sdc) FORCE
+  scripts/check_supplies.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp)
 
 $(B)/3_gpl.odb: $(B)/global_place.inputs
 	$(call run,global_place,openroad -exit -no_init flow/global_place.tcl)
 	@grep '^scan: chain' $(B)/logs/global_place.log | head -3
+	@grep -m1 '^supplies:' $(B)/logs/global_place.log
 
 $(B)/place.inputs: $(B)/3_gpl.odb flow/place.tcl flow/timing.tcl $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
 	$(stamp)
@@ -84,6 +86,12 @@ PLACED_DB ?= $(B)/4_place.odb
 check-floorplan: $(PLACED_DB) $(B)/2_floorplan.odb
 	FLOORPLAN_DB=$(B)/2_floorplan.odb PLACED_DB=$(PLACED_DB) GLOBAL_PLACEMENT=$(GLOBAL_PLACEMENT) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# supply pins on their nets; global placement runs the same check on its own database
+DESIGN_DB ?= $(PLACED_DB)
+
+check-supplies: $(DESIGN_DB)
+	DESIGN_DB=$(DESIGN_DB) openroad -exit -no_init scripts/check_supplies.tcl
 
 early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)

@@ -14,19 +14,7 @@ foreach flavour $flavours {
 }
 filler_placement $fillers
 check_placement -verbose
-# global_connect passes over dont_touch instances, which left the spares' supply pins on no net (sign-off's grid
-# check found 3,710); they are released for it and held again
-set held_spares {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held_spares $inst
-  }
-}
 global_connect
-foreach inst $held_spares {
-  $inst setDoNotTouch 1
-}
 
 # every site of every row is taken
 set row_area 0

@@ -30,6 +30,9 @@ dict for {index order} $chains {
   puts "scan: chain $index on [lindex $chain_clocks $index], [llength $order] registers"
 }
 
+# supplies of the scan output and repair buffers
+global_connect
+
 # a constrained design leaves no endpoint unconstrained
 with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints}
 puts $setup_messages
@@ -38,3 +41,7 @@ if {[regexp {(\d+) unconstrained endpoint} $setup_messages -> count] && $count >
 }
 
 write_db $build/3_gpl.odb
+
+# supply pins of the written database
+set ::env(DESIGN_DB) $build/3_gpl.odb
+source [file join [file dirname [info script]] .. scripts check_supplies.tcl]

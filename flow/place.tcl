@@ -60,7 +60,7 @@ puts $summary [format "worst_setup_ps %.1f" [sta::time_sta_ui [sta::worst_slack_
 puts $summary [format "worst_hold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $summary
 
-# every supply pin on its net, once the cells sit in rows
+# the grid reaches every pin on the supply nets; pins on no net are left to the check after global placement
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net -dont_require_terminals
 }

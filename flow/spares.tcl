@@ -114,6 +114,14 @@ proc clock_root {port} {
 }
 
 set roots [dict create clk [clock_root clk] hclk [clock_root hclk]]
+set supplies {}
+foreach use {POWER GROUND} name [list $power_net $ground_net] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "spares: no supply net $name"
+  }
+  dict set supplies $use $net
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set obstruction_layer [[$db getTech] findLayer M2]
 set area 0.0
@@ -167,6 +175,14 @@ foreach island $islands {
       $inst setOrient $orient
       $inst setLocation $cell_x $row_y
       $inst setPlacementStatus FIRM
+      # supplies are joined here because global_connect passes over the dont_touch instances that the spares become
+      foreach iterm [$inst getITerms] {
+        set use [[$iterm getMTerm] getSigType]
+        if {[dict exists $supplies $use]} {
+          $iterm connect [dict get $supplies $use]
+          $iterm setSpecial
+        }
+      }
       lappend placed [list $inst $type $flop_domain]
       dict lappend taken $row_y [list $cell_x [expr {$cell_x + [$master getWidth]}]]
       incr cell_x [$master getWidth]

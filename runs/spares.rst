@@ -480,3 +480,88 @@ the pairing of registers that the change did not touch.
 
 runs/signoff.csv, which sign-off's ``--record`` writes, holds the figures
 of the 2.0 base and ECO A sign-offs above, and of ECO B's failing run.
+
+Supply pins of the spares
+-------------------------
+
+The spares stage connected only the signal and clock inputs of each spare
+and set dont_touch on every spare but the flops. ``global_connect`` passes
+over dont_touch instances, so the VDD and VSS pins of the 1,855 logic and
+tie spares stayed on no net through placement, clock tree and route, until
+flow/finish.tcl released them for its own ``global_connect``. The spare
+flops and the cells that global placement adds waited for the
+``global_connect`` of detailed placement. The only supply check before
+then was the one of the power grid stage, which runs before the spares
+exist, and ``check_power_grid`` walks only the pins already on a net. The
+flow through global placement, which CI runs, therefore passed with supply
+pins on no net.
+
+The spares stage now connects every pin whose master terminal is of signal
+type POWER to VDD, and every pin of type GROUND to VSS, as it creates each
+spare and before dont_touch is set. Global placement runs
+``global_connect`` after scan stitching, for the scan output buffers and
+the buffers of its timing repair, and then scripts/check_supplies.tcl on
+the database it has written. The check counts the supply pins of every
+instance and stops the stage on a pin on no net or on the other supply net,
+on a database with no supply pin, and on a missing VDD or VSS net.
+``make check-supplies DESIGN_DB=...`` runs it on a later database
+(4_place.odb by default). flow/finish.tcl no longer releases dont_touch
+instances, and its ``global_connect`` is left for the fillers.
+
+Both global placements below started from the same synthesis, floorplan and
+grid (development build, commit 60e2dee) and ran beside other builds on the
+machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Supply pins checked
+     - On no net
+     - On a wrong net
+     - Stage time
+   * - scripts as they were
+     - 197,786
+     - 19,344
+     - 0
+     - 1,102 s
+   * - scripts as they are now
+     - 197,786
+     - 0
+     - 0
+     - 1,317 s, with 16 s for the spares
+   * - the same, one spare's VDD pin disconnected
+     - 197,786
+     - 1
+     - 0
+     - –
+   * - the same, one spare's VSS pin on VDD
+     - 197,786
+     - 0
+     - 1
+     - –
+
+The check takes 4 to 6 s. Before the change it read::
+
+   supplies: 197786 supply pins checked (98893 VDD, 98893 VSS) in 3_gpl.odb, 19344 on no net, 0 on a wrong net
+   supplies: place14688/VDD on no net
+   Error: check_supplies.tcl, 53 supplies: 19344 of 197786 supply pins not on their nets
+
+Of the 19,344 pins, 3,710 belong to the dont_touch spares (the count that
+sign-off's ``grid`` found), 818 to the 409 spare flops, 32 to the 16 scan
+output buffers and 14,784 to the 7,392 buffers of the placement's timing
+repair. After the change, the stage ended with::
+
+   supplies: 197786 supply pins checked (98893 VDD, 98893 VSS) in 3_gpl.odb, 0 on no net, 0 on a wrong net
+
+and a copy of its database with the VDD pin of ``spare_i000_inv1_0``
+disconnected failed, under ``make check-supplies``::
+
+   supplies: 197786 supply pins checked (98893 VDD, 98893 VSS) in scratch_one_open.odb, 1 on no net, 0 on a wrong net
+   supplies: spare_i000_inv1_0/VDD on no net
+   Error: check_supplies.tcl, 53 supplies: 1 of 197786 supply pins not on their nets
+
+The stages from detailed placement on, sign-off's ``grid`` and ``ir``, and
+the changes by spares were not run with the change. The change scripts
+move only pins on nets that are not special, so a spare that a change
+takes keeps its supply pins on their nets.
