@@ -127,6 +127,13 @@ signoff-base: backend
 signoff: backend
 	$(MAKE) -k -j 2 signoff-base eco-a-signoff eco-b-signoff
 
+# the bench at another lane count, with the walker's chunk monitor
+BENCH_LANES ?= 12
+
+.PHONY: bench-lanes
+bench-lanes:
+	bash scripts/bench_lanes.sh $(BENCH_LANES) all
+
 # engineering changes: patched sources and their benches, and the revisions made on the routed base
 include eco/eco.mk
 include flow/eco_flow.mk

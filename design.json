@@ -47,10 +47,10 @@
       "+test=parity",
       "+test=profile",
       "+test=ahb",
-      "+test=reset_clk +seed=5",
-      "+test=reset_hclk +seed=7",
+      "+test=reset_clk,reset_hclk +seed=5,7",
       "+test=reset_both +seed=11",
-      "+test=flush +seed=13"
+      "+test=flush +seed=13",
+      "+test=rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -398,7 +398,21 @@ def profile_pair():
     return [first, second]
 
 
-CASES = (workload, omission, dense, framing, mixed, profile_pair)
+def rate():
+    cases = []
+    for name, seed, L, Mv in (("rate_l6", 108, 6, 4), ("rate_l2", 109, 2, 1)):
+        case = Case(name, seed, [(profile_register(L, Mv, 1, (4, 4), 255), True)] + [(0, False)] * 3)
+
+        # one vector a report, LEN exactly G0 + G1 + G2
+        for _ in range(184):
+            knz = case.rng.randint(1, 2 * L * Mv)
+            sizes = model.group_sizes(L, Mv, 1, knz)
+            case.report(0, 1, knz=knz, length=sizes.G0 + sizes.G1 + sizes.G2)
+        cases.append(case)
+    return cases
+
+
+CASES = (workload, omission, dense, framing, mixed, profile_pair, rate)
 
 
 def write_readme(folder, summary):

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module jasmine_csid_tb;
+module jasmine_csid_tb #(parameter int LANES = 4);
 
   localparam int SLOTS = 2;
   localparam int MAX_BEATS = 16384;
@@ -58,7 +58,13 @@ module jasmine_csid_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // Only WHITE_BOX builds (scripts/bench_lanes.sh) set the lane count and watch the walker, because the sign-off's
+  // bench may neither set the design's parameters nor reach inside the design.
+`ifdef WHITE_BOX
+  jasmine_csid #(.LANES(LANES)) dut (
+`else
   jasmine_csid dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),
@@ -306,7 +312,7 @@ module jasmine_csid_tb;
 
   // bench state in the clk domain
   int clk_edge = 0;
-  int lanes = 8;
+  int lanes = LANES;
 
   logic [65:0] west_beats [$];
   int west_tags [$];
@@ -554,6 +560,39 @@ module jasmine_csid_tb;
     dsc_tready <= chance(east_random, dsc_ready_percent);
     vec_tready <= chance(east_random, vec_ready_percent);
   end
+
+`ifdef WHITE_BOX
+  // walker chunk rate
+  int chunk_steps = 0;
+  int chunk_gap_max = 0;
+  int walker_edge = 0;
+  int step_edge = 0;
+  bit step_before = 1'b0;
+  logic [3:0] chunk_before = '0;
+
+  always @(posedge clk) begin
+    walker_edge++;
+    if (!reset_done || reset_guard != 0) begin
+      step_before = 1'b0;
+    end else if ($isunknown(dut.u_walker.count_step)) begin
+      fail("walker count_step is unknown");
+    end else begin
+      // every chunk of a report but its first goes to the running count one cycle after the chunk before it
+      if (dut.u_walker.count_step && dut.u_walker.count_chunk != 4'd0) begin
+        if (walker_edge - step_edge > chunk_gap_max) chunk_gap_max = walker_edge - step_edge;
+        if (!step_before || chunk_before + 4'd1 != dut.u_walker.count_chunk)
+          fail($sformatf("walker count took chunk %0d %0d cycles after chunk %0d", dut.u_walker.count_chunk,
+                         walker_edge - step_edge, chunk_before));
+      end
+      step_before = dut.u_walker.count_step;
+      if (step_before) begin
+        chunk_steps++;
+        step_edge = walker_edge;
+        chunk_before = dut.u_walker.count_chunk;
+      end
+    end
+  end
+`endif
 
   // ahb master
   typedef struct packed {
@@ -1054,17 +1093,22 @@ module jasmine_csid_tb;
   // test_mode is held high for the first half of the reset only. This uses the synchronizer bypass
   // while nothing runs, because clock-gated registers do not hold their value in test_mode.
   task automatic power_up();
-    logic [31:0] id;
     test_mode = 1'b1;
     clk_cycles(6);
     test_mode = 1'b0;
     clk_cycles(6);
     rst_n = 1'b1;
     wait (hresetn === 1'b1);
+    check_id();
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
     ahb_read(REG_ID, id);
     lanes = int'(id[7:0]);
     if (id[31:8] !== 24'hC51D01) fail($sformatf("ID reads 0x%08h", id));
     if (!(lanes inside {4, 5, 6, 8, 10, 12})) give_up($sformatf("ID gives %0d lanes", lanes));
+    if (lanes != LANES) give_up($sformatf("ID gives %0d lanes, the bench is built for %0d", lanes, LANES));
   endtask
 
   // tests
@@ -1606,6 +1650,63 @@ module jasmine_csid_tb;
     check_counters("after the recommit");
   endtask
 
+  // both resets at the specification's minimum lengths, as the power-up resets when the run has just started
+  task automatic reset_minimum();
+    if (clk_edge == 0) begin
+      hreset_edges = 2;
+      clk_cycles(4);
+      rst_n = 1'b1;
+      wait (hresetn === 1'b1);
+    end else begin
+      wait (hreset_edges == 0 && hreset_pending == 0);
+      reset_both();
+    end
+    check_id();
+  endtask
+
+  task automatic test_rate();
+    string list = "rate_l6,rate_l2";
+    string names [$];
+    int count, first, last, slot, gap, gap_max, bound;
+    void'($value$plusargs("rate_cases=%s", list));
+    split_list(list, names);
+
+    foreach (names[i]) begin
+      load_case(0, names[i]);
+      reset_minimum();
+      configure_profiles(0);
+      vector_starts.delete();
+      record_starts = 1'b1;
+      send_reports(0, 0, case_reports[0]);
+      wait_for_drain(names[i]);
+      record_starts = 1'b0;
+      check_counters(names[i]);
+
+      // From the ninth vector's first beat to the last vector's, a start slot every 240/LANES cycles gives
+      // exactly (vectors - 9) slots, so a single empty slot between them exceeds the bound.
+      count = vector_starts.size();
+      if (count != int'(meta_memory[2]) / 4 || count < 10) begin
+        fail($sformatf("%s: %0d vectors seen of %0d, too few to measure", names[i], count, meta_memory[2] / 4));
+        continue;
+      end
+      slot = 240 / lanes;
+      first = vector_starts[8];
+      last = vector_starts[count - 1];
+      bound = (count - 9) * slot;
+      gap_max = 0;
+      for (int n = 9; n < count; n++) begin
+        gap = vector_starts[n] - vector_starts[n - 1];
+        if (gap > gap_max) gap_max = gap;
+      end
+      $display("%s: vectors 9 to %0d in %0d cycles, bound %0d (%0d a vector), largest gap %0d",
+               names[i], count, last - first, bound, slot, gap_max);
+      $display("FIGURE %s_cycles %0d", names[i], last - first);
+      if (last - first > bound)
+        fail($sformatf("%s: vectors 9 to %0d took %0d cycles, over %0d at one every %0d", names[i], count,
+                       last - first, bound, slot));
+    end
+  endtask
+
   task automatic recover(input string what);
     int short_report, empty_report;
     dsc_ready_percent = 100;
@@ -1669,18 +1770,50 @@ module jasmine_csid_tb;
     end
   endtask
 
-  task automatic finish_run();
+  task automatic check_quiet();
     clk_cycles(300);
     if (desc_reports.size() != 0 || !only_cuttable_left() || !west_idle())
       fail($sformatf("traffic left at the end: %s", traffic_state()));
+  endtask
+
+  task automatic finish_run();
+    check_quiet();
     if (descriptors_checked == 0) fail("no descriptor was checked");
     $display("checked %0d descriptors and %0d vector beats, %0d vectors of %0d reports cut by flush",
              descriptors_checked, vector_beats_checked, vectors_cut, reports_cut);
     if (latency_count > 0) $display("FIGURE descriptor_latency %0d", latency_max);
+`ifdef WHITE_BOX
+    $display("FIGURE chunk_steps %0d", chunk_steps);
+    $display("FIGURE chunk_gap_max %0d", chunk_gap_max);
+    if (vector_beats_checked > 0 && chunk_steps == 0) fail("vectors left, but the walker's running count took no chunk");
+`endif
     $display("FIGURE cycles %0d", clk_edge);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish;
+  endtask
+
+  // Every test of a merged run after the first starts as the run does, with both resets asserted and the
+  // bench state as at time 0, and with its own seed.
+  task automatic restart();
+    check_quiet();
+    @(negedge clk);
+    rst_n = 1'b0;
+    hreset_pending = 4;
+    wait (hresetn === 1'b0);
+    west_beats.delete();
+    west_tags.delete();
+    west_gap_percent = 0;
+    dsc_ready_percent = 100;
+    vec_ready_percent = 100;
+    vec_hold_armed = 1'b0;
+    record_starts = 1'b0;
+    unmark_reports();
+    tally_reports = 0;
+    tally_vectors = 0;
+    tally_malformed = 0;
+    tally_framing = 0;
+    parity_expected = 0;
   endtask
 
   // watchdog
@@ -1689,17 +1822,19 @@ module jasmine_csid_tb;
     give_up($sformatf("watchdog at %0d clk cycles, %s", clk_edge, traffic_state()));
   end
 
-  int unsigned seed = 1;
+  // +test=NAME[,NAME...] runs the tests in turn, +seed=N[,N...] gives each its seed (the last one repeats)
+  function automatic void split_list(input string text, ref string items [$]);
+    int start = 0;
+    items.delete();
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        items.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    west_random ^= seed * 32'h0101_0101;
-    east_random ^= seed * 32'h0001_0001;
-    test_random ^= seed * 32'h0100_0001;
-    $display("test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "omission": run_case("omission", 0);
       "dense": run_case("dense", 10);
@@ -1712,8 +1847,33 @@ module jasmine_csid_tb;
       "reset_hclk": test_reset_hclk();
       "reset_both": test_reset_both();
       "flush": test_flush();
-      default: give_up($sformatf("unknown test %s", test_name));
+      "rate": test_rate();
+      default: give_up($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string test_list = "workload";
+    string seed_list = "1";
+    string names [$];
+    string seeds [$];
+    int unsigned seed;
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%s", seed_list));
+    split_list(test_list, names);
+    split_list(seed_list, seeds);
+
+    foreach (names[i]) begin
+      test_name = names[i];
+      seed = seeds[i < seeds.size() ? i : seeds.size() - 1].atoi();
+      if (i > 0) restart();
+      west_random = 32'h2545_F491 ^ (seed * 32'h0101_0101);
+      east_random = 32'h9E37_79B9 ^ (seed * 32'h0001_0001);
+      bus_random = 32'h3C6E_F372;
+      test_random = 32'h6A09_E667 ^ (seed * 32'h0100_0001);
+      $display("test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
+      run_test(test_name);
+    end
     finish_run();
   end
 
