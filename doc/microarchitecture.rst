@@ -3,7 +3,7 @@ Jasmine-CSID microarchitecture
 
 This is the split of ``jasmine_csid`` into units and the signals between
 them. The function is in the specification (doc/specification.rst). Every
-unit is one module in one file of rtl/, named after it. LANES (default 8) is
+unit is one module in one file of rtl/, named after it. LANES (default 4) is
 the only parameter that crosses units, and QUEUE_DEPTH (8) is the depth of
 each beam-bank write queue.
 
@@ -250,10 +250,25 @@ Coefficient side
      - 1
      - suppresses the report being walked
 
+The walker reads a report's group 0, reference amplitudes and bitmap rows in
+passes over a window of two payload words, then walks the bitmap in chunks
+of 16 positions. The running count takes one chunk a cycle, whatever the
+chunks hold, and keeps the count and field offset of every chunk of the
+report. An extraction stage behind it takes the chunks in order, one
+registered pick stage after their counts, reads each chunk's fields in passes
+of eight, and writes the chunk to ``cw_*`` once its last pass is done. The
+credit check is registered from the positions of the previous cycle, so
+chunks are written at most every other cycle, which is about what the bank
+queues take at one write a cycle each.
+
 The walker counts credits for every bank queue, QUEUE_DEPTH each, takes the
-credits of every write of a chunk before issuing it, and gets one back on
-each ``bank_done``. It waits for all credits to return before ``fill_valid``,
-and it walks into the free coefficient slots in turn (0, 1, 2, 3). A report
+credits of every write of a chunk when it writes the chunk, and gets one back
+on each ``bank_done``. Once a report's last read has returned, its payload
+slot is released and the next job is taken in the same cycle. Its fill
+parameters are held until all credits have returned, then ``fill_valid``
+rises, while the next report is read and walked. The next report's first
+chunk waits for that fill. The walker walks into the free coefficient slots
+in turn (0, 1, 2, 3). A report
 that is skipped, suppressed or has a framing error is read no further, gets
 no fill, and its payload slot is released once its packet has ended.
 

@@ -621,9 +621,19 @@ the lanes stay staggered. A slot with no vector ready stays empty. The walker
 fills up to four coefficient slots ahead of the lanes, so with ``vec_tready``
 high a sustained stream of reports leaves one vector every 240/LANES cycles
 when the input supplies each report's packet, and the idle cycle after its
-part-1 beat, within its vectors' start slots.
-A coefficient slot is released once the last vector of its report has
-finished phase A.
+part-1 beat, within its vectors' start slots, and when the walker needs no
+more time for a report than its vectors' start slots give. A coefficient
+slot is released once the last vector of its report has finished phase A.
+
+The walker's running count takes one chunk of 16 bitmap positions a cycle.
+Around it, a report takes the reads and passes of its header, bitmap rows
+and fields, and the writes of its chunks, and the reads wait while the
+ingress writes the same payload bank. With packets back to back, rank-1
+reports of one vector take the walker no more than 20 cycles each on average
+at L = 2, Mv = 1, and 28 cycles at L = 6, Mv = 4 with K_NZ from 1 to 48 (the
+testbench's rate run). A stream of such one-vector reports therefore keeps
+the rate at every LANES for L = 2, Mv = 1, but at L = 6, Mv = 4 only up to
+LANES 8.
 
 ``vec_tvalid`` high with ``vec_tready`` low is registered into a global stall
 that freezes every lane, the scheduler and the basis generator for as long as
@@ -852,13 +862,13 @@ The walker takes the next job only once every read of the current report has
 returned and been checked, so the word always belongs to the report being
 walked. While the flag is set:
 
-- the report being walked is dropped exactly as a flushed one. Its
-  coefficients are written to the next coefficient slot, as every walked
-  report's are, but the slot is never handed to the scheduler, so none of its
-  vectors starts. Its outstanding reads and bank writes finish, its payload
-  slot is released, and the next report walked writes the same coefficient
-  slot again. A held report therefore takes no coefficient slot, however many
-  holds follow each other.
+- the report being walked is dropped exactly as a flushed one. The chunks
+  it wrote before the flag are in the next coefficient slot, but the slot is
+  never handed to the scheduler, so none of its vectors starts. Its
+  outstanding reads and bank writes finish, its payload slot is released,
+  and the next report walked writes the same coefficient slot again. A held
+  report therefore takes no coefficient slot, however many holds follow each
+  other.
 - the walker takes no new job, as on an empty job queue. The part-1 parser
   keeps accepting reports and sending their descriptors until the job queue
   or the payload slots are full, and ``pl_tready`` then holds the input.

@@ -68,6 +68,16 @@ Runs
      - mixed
      - flush under traffic: cut reports deliver an exact prefix of their
        vectors, later reports are whole
+   * - ``rate``
+     - rate_l6, rate_l2
+     - 184 one-vector reports of rank 1 back to back after both resets at
+       their minimum lengths, at L = 6, Mv = 4 and at L = 2, Mv = 1; from
+       the ninth vector on, one vector must leave every 240/LANES cycles
+
+``reset_clk`` and ``reset_hclk`` share one run of design.json, because the
+sign-off takes at most twelve runs. A run can name several tests
+(``+test=reset_clk,reset_hclk +seed=5,7``), and each test after the first
+starts again from both resets.
 
 Results
 -------
@@ -75,7 +85,24 @@ Results
 All twelve runs pass on the RTL (the sign-off's ``bench`` check), and also
 on the RTL as yosys-slang flattens it, which the mutation check uses. The
 sign-off's figures from the same runs are a vector spacing of 60 cycles at
-4 lanes and a descriptor latency of 6 cycles.
+4 lanes, a descriptor latency of 6 cycles, and 10,500 cycles for vectors 9
+to 184 of both rate cases, the bound at 4 lanes.
+
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+The sign-off builds the testbench at the RTL's LANES of 4 and lets it reach
+only the ports. scripts/bench_lanes.sh (``make bench-lanes``, 12 lanes by
+default) builds it with ``-DWHITE_BOX`` at another LANES and runs the given
+runs, or all of design.json. In that build a monitor also watches the
+walker's running count and fails a run in which a chunk of a report is
+taken more than one cycle after the chunk before it. It printed ``walker
+count took chunk 1 4 cycles after chunk 0`` on the walker of release 2.0.
+
+CI runs every run of design.json at 12 lanes, with the rate run split by
+case. ``rate_l2`` passes with 3,500 cycles. ``rate_l6`` misses with 4,860
+cycles against 3,500 and is listed in signoff/pending, so CI accepts it only
+while it fails on that bound and on nothing else (runs/walker.rst).
 
 .. list-table:: Base revision, release 1.0 run (commit 82d835c)
    :header-rows: 1
@@ -169,7 +196,18 @@ database, whatever the command's verdict:
      - see above
      - see above
 
-Each check also fails when a file it reads is missing or unreadable.
+Each check also fails when a file it reads is missing or unreadable. An
+item that signoff/pending lists under ``check_floorplan_NAME`` or
+``check_targets_NAME`` is printed as ``MISS`` and does not fail its check,
+and a listed item that is met fails it (``FAIL utilization 45.97%: met, but
+listed in signoff/pending`` on the release 2.0 RTL). The starting
+utilization is listed in both, at 47.66% (runs/walker.rst).
+
+scripts/check_supplies.tcl, run by global placement on its own database and
+by ``make check-supplies``, fails on any supply pin of an instance that is on
+no net or on the other supply net. It was seen to fail on a copy of the
+placed database with the VDD pin of one spare disconnected
+(runs/spares.rst).
 
 Engineering changes
 -------------------

@@ -38,20 +38,22 @@ foreach y {14 40 66 92 118} {
   }
 }
 foreach y {12 22 32 42 52 62 72 82} {
-  foreach x {136 148 160} {
+  foreach x {124 136 148 160} {
     lappend islands [list arith p_stage "" $x $y]
   }
 }
 foreach y {106 118} {
-  foreach x {88 100 112 124} {
+  foreach x {88 100 112 124 136} {
     lappend islands [list control register_file {hclk clk} $x $y]
   }
 }
-foreach y {70 86} {
+foreach y {70 86 102} {
   foreach x {20 40 60 80} {
     lappend islands [list control walker clk $x $y]
   }
 }
+# the channel between the north-west payload srams is too narrow for a control island
+lappend islands [list logic walker clk 20 110]
 
 # regions whose reach to each spare type the floorplan check holds, by instance name, and the largest distance (um)
 set spare_regions {

@@ -9,11 +9,13 @@ set dbu [$block getDbUnitsPerMicron]
 set site_dbu [expr {round(0.054 * $dbu)}]
 set row_dbu [expr {round(0.27 * $dbu)}]
 
-# free sites, row by row, with taps and macros taken out
+# free sites, row by row, with taps and macros taken out; rows that macros split have several segments at one y
 set rows {}
+set row_orients {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_orients [$box yMin] [$row getOrient]
 }
 set taken {}
 foreach inst [$block getInsts] {
@@ -28,8 +30,14 @@ proc span_free {y x0 x1} {
   if {![dict exists $rows $y]} {
     return 0
   }
-  lassign [dict get $rows $y] row_x0 row_x1
-  if {$x0 < $row_x0 || $x1 > $row_x1} {
+  set inside 0
+  foreach segment [dict get $rows $y] {
+    lassign $segment row_x0 row_x1
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
     return 0
   }
   if {[dict exists $taken $y]} {
@@ -166,7 +174,7 @@ foreach island $islands {
     x0 y0
   set placed {}
   foreach row_cells [list $lower $upper] row_y [list $y0 [expr {$y0 + $row_dbu}]] {
-    set orient [lindex [dict get $rows $row_y] 2]
+    set orient [dict get $row_orients $row_y]
     set cell_x $x0
     foreach cell $row_cells {
       lassign $cell cell_name master_name type flop_domain

@@ -3,7 +3,7 @@ module csid_walker (
   input  wire         clk_reset,
   input  wire         job_valid,
   input  wire [124:0] job,
-  output reg          job_pop,
+  output wire         job_pop,
   input  wire [7:0]   slot_ended,
   input  wire [7:0]   slot_error,
   output reg          slot_release,
@@ -17,11 +17,11 @@ module csid_walker (
   input  wire [3:0]   cslot_free,
   output reg          fill_valid,
   output wire [1:0]   fill_slot,
-  output wire [155:0] fill_params,
+  output reg  [155:0] fill_params,
   output reg          cw_valid,
-  output wire [15:0]  cw_enable,
-  output wire [63:0]  cw_bank,
-  output wire [95:0]  cw_addr,
+  output reg  [15:0]  cw_enable,
+  output reg  [63:0]  cw_bank,
+  output reg  [95:0]  cw_addr,
   output reg  [127:0] cw_code,
   input  wire [11:0]  bank_done,
   input  wire         cmd_flush
@@ -29,14 +29,13 @@ module csid_walker (
 
   localparam QUEUE_DEPTH = 8;
 
-  localparam S_IDLE = 4'd0;
-  localparam S_TAKE = 4'd1;
-  localparam S_WAIT = 4'd2;
-  localparam S_HEADER = 4'd3;
-  localparam S_BITMAP = 4'd4;
-  localparam S_WALK = 4'd5;
-  localparam S_DRAIN = 4'd6;
-  localparam S_RELEASE = 4'd7;
+  localparam S_IDLE = 3'd0;
+  localparam S_WAIT = 3'd1;
+  localparam S_HEADER = 3'd2;
+  localparam S_BITMAP = 3'd3;
+  localparam S_WALK = 3'd4;
+  localparam S_DRAIN = 3'd5;
+  localparam S_RELEASE = 3'd6;
 
   localparam K_BEAMS = 3'd0;
   localparam K_LAYER = 3'd1;
@@ -48,11 +47,10 @@ module csid_walker (
   localparam E_IDLE = 2'd0;
   localparam E_PASS = 2'd1;
   localparam E_EMIT = 2'd2;
-  localparam E_SHOW = 2'd3;
 
   localparam [7:0] STRONGEST_CODE = 8'b1_0000_111;
 
-  reg [3:0] state;
+  reg [2:0] state;
   reg [1:0] extract_state;
   reg flushed;
 
@@ -333,46 +331,7 @@ module csid_walker (
           bitmap[48*row + index] <= pass_bits[index];
   end
 
-  // chunk loop
-  reg [3:0] chunk;
-  reg [7:0] count;
-  reg [12:0] field_x;
-  reg [1:0] layer_at [0:15];
-  reg [3:0] bank_at [0:15];
-  reg [15:0] chunk_enable;
-  reg [1:0] tap_at [0:15];
-
-  reg [15:0] next_bits;
-  reg [4:0] next_count;
-  reg [2:0] next_need [0:11];
-  reg next_valid;
-
-  reg [11:0] done;
-  reg [3:0] credit [0:11];
-  reg credits_full;
-  reg slot_free;
-  reg [1:0] cslot;
-
-  wire flushed_now = flushed || cmd_flush;
-  wire more_chunks = {chunk, 4'd0} < positions;
-  wire chunk_done = extract_state == E_SHOW;
-
-  reg credits_ok;
-
-  always @(*) begin : credit_check
-    integer bank;
-
-    credits_ok = 1'b1;
-    for (bank = 0; bank < 12; bank = bank + 1)
-      if (credit[bank] < {1'b0, next_need[bank]})
-        credits_ok = 1'b0;
-  end
-
-  wire issue = state == S_WALK && !flushed_now && next_valid && more_chunks && extract_state == E_IDLE && slot_free && credits_ok;
-
-  // chunk positions
-  reg [15:0] chunk_strongest;
-
+  // chunk bits
   function [15:0] below_limit;
     input [3:0] chunk_index;
     input [7:0] limit;
@@ -383,18 +342,18 @@ module csid_walker (
     end
   endfunction
 
-  wire [15:0] chunk_load = below_limit(chunk, load_limit);
-
-  always @(*) begin : strongest_bits
+  function [15:0] strongest_in;
+    input [3:0] chunk_index;
+    input [23:0] places;
+    input [1:0] rank_code;
     integer layer;
-
-    chunk_strongest = 16'd0;
-    for (layer = 0; layer < 4; layer = layer + 1)
-      if (layer[1:0] <= rank_m1 && {2'd0, strongest_position[layer][5:4]} == chunk)
-        chunk_strongest = chunk_strongest | (16'd1 << strongest_position[layer][3:0]);
-  end
-
-  wire [15:0] chunk_bits = bitmap[16*chunk +: 16] & chunk_load & ~chunk_strongest;
+    begin
+      strongest_in = 16'd0;
+      for (layer = 0; layer < 4; layer = layer + 1)
+        if (layer[1:0] <= rank_code && {2'd0, places[6*layer+4 +: 2]} == chunk_index)
+          strongest_in = strongest_in | (16'd1 << places[6*layer +: 4]);
+    end
+  endfunction
 
   function [4:0] popcount;
     input [15:0] bits;
@@ -419,34 +378,303 @@ module csid_walker (
     end
   endfunction
 
-  reg [15:0] bank_positions [0:11];
+  // The strongest positions settle with the header passes, well before the
+  // walk needs them, so they are taken from a register.
+  reg [23:0] strongest_places;
 
-  always @(*) begin : bank_match
-    integer bank;
-    integer position;
+  always @(posedge clk)
+    strongest_places <= {strongest_position[3], strongest_position[2], strongest_position[1], strongest_position[0]};
 
-    for (bank = 0; bank < 12; bank = bank + 1)
-      for (position = 0; position < 16; position = position + 1)
-        bank_positions[bank][position] = chunk_enable[position] && bank_at[position] == bank[3:0];
-  end
+  wire flushed_now = flushed || cmd_flush;
 
-  wire [4:0] bits_count = popcount(chunk_bits);
+  // running count, one chunk a cycle
+  // The count never waits on the extraction below: it takes every chunk of
+  // the report in consecutive cycles and keeps each chunk's count and field
+  // offset for the extraction to pick up.
+  reg [3:0] scan_chunk;
+  wire scan_more = {scan_chunk, 4'd0} < positions;
+  wire scan = state == S_WALK && !flushed_now && scan_more;
+  wire [15:0] scan_bits = bitmap[16*scan_chunk +: 16] & below_limit(scan_chunk, load_limit)
+                        & ~strongest_in(scan_chunk, strongest_places, rank_m1);
 
-  always @(posedge clk) begin : next_chunk
-    integer bank;
+  reg count_step;
+  reg [3:0] count_chunk;
+  reg [4:0] step_count;
+  reg [7:0] count;
+  reg [12:0] field_x;
+  reg [3:0] counted;
+  reg [7:0] chunk_count [0:11];
+  reg [12:0] chunk_x [0:11];
+  reg [4:0] chunk_bit_count [0:11];
 
-    next_bits <= chunk_bits;
-    next_count <= bits_count;
-    for (bank = 0; bank < 12; bank = bank + 1)
-      next_need[bank] <= bank_count(bank_positions[bank]);
+  always @(posedge clk) begin
+    if (state != S_WALK)
+      scan_chunk <= 4'd0;
+    else if (scan)
+      scan_chunk <= scan_chunk + 4'd1;
   end
 
   always @(posedge clk) begin
     if (clk_reset)
-      next_valid <= 1'b0;
+      count_step <= 1'b0;
     else
-      next_valid <= state == S_WALK && !chunk_done;
+      count_step <= scan;
   end
+
+  always @(posedge clk) begin
+    count_chunk <= scan_chunk;
+    step_count <= popcount(scan_bits);
+  end
+
+  always @(posedge clk) begin
+    if (state != S_WALK) begin
+      count <= 8'd0;
+      field_x <= field1_offset;
+      counted <= 4'd0;
+    end else if (count_step) begin
+      count <= count + {3'd0, step_count};
+      field_x <= field_x + {5'd0, step_count, 3'd0} - {8'd0, step_count};
+      counted <= count_chunk + 4'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (count_step) begin
+      chunk_count[count_chunk] <= count;
+      chunk_x[count_chunk] <= field_x;
+      chunk_bit_count[count_chunk] <= step_count;
+    end
+  end
+
+  // chunk selected for extraction
+  reg [3:0] select_chunk;
+  wire select_more = {select_chunk, 4'd0} < positions;
+  wire select_stored = select_chunk < counted;
+  wire select_counted = select_stored || count_step;
+  wire [7:0] select_count = select_stored ? chunk_count[select_chunk] : count;
+  wire [12:0] select_x = select_stored ? chunk_x[select_chunk] : field_x;
+  wire [4:0] select_bit_count = select_stored ? chunk_bit_count[select_chunk] : step_count;
+  wire [12:0] select_x2 = select_x + {5'd0, group2_bits};
+  wire [15:0] select_strongest = strongest_in(select_chunk, strongest_places, rank_m1);
+  wire [15:0] select_bits = bitmap[16*select_chunk +: 16] & below_limit(select_chunk, load_limit) & ~select_strongest;
+
+  // Field k of a chunk lies at bit 7k after its offset while the fields are
+  // in group 1, and B2 bits later once they are in group 2, so the two runs
+  // merge by rank. Each pass takes eight fields of one run.
+  wire [8:0] run1_left = {1'b0, group1_fields} - {1'b0, select_count};
+  wire [8:0] fields_left = {1'b0, field_limit} - {1'b0, select_count};
+  wire [4:0] run2_start = run1_left[8] ? 5'd0 : (run1_left > 9'd16) ? 5'd16 : run1_left[4:0];
+  wire [4:0] valid_fields = fields_left[8] ? 5'd0 : (fields_left > 9'd16) ? 5'd16 : fields_left[4:0];
+  wire [4:0] chunk_fields = (select_bit_count < valid_fields) ? select_bit_count : valid_fields;
+  wire [4:0] run1_end = (chunk_fields < run2_start) ? chunk_fields : run2_start;
+  wire [3:0] chunk_passes = {chunk_fields > run2_start && chunk_fields > 5'd8,
+                             run1_end > 5'd8,
+                             chunk_fields > run2_start && run2_start < 5'd8,
+                             run1_end != 5'd0};
+
+  // The selected chunk is registered before the extraction takes it, and a
+  // chunk taken leaves the pick empty for a cycle while the next is selected.
+  reg pick_valid;
+  reg [3:0] pick_chunk;
+  reg [15:0] pick_bits;
+  reg [15:0] pick_strongest;
+  reg [4:0] pick_fields;
+  reg [4:0] pick_run1_end;
+  reg [4:0] pick_run2_start;
+  reg [3:0] pick_passes;
+  reg [12:0] pick_x;
+  reg [12:0] pick_x2;
+  reg [12:0] pick_walk_x;
+
+  // extraction stage
+  reg [3:0] extract_chunk;
+  reg [15:0] next_bits;
+  reg [15:0] chunk_strongest;
+  reg [4:0] extract_fields;
+  reg [4:0] extract_run1_end;
+  reg [4:0] extract_run2_start;
+  reg [12:0] extract_first_x;
+  reg [12:0] extract_second_x;
+  reg [3:0] extract_passes;
+
+  reg [11:0] done;
+  reg [3:0] credit [0:11];
+  reg [2:0] need [0:11];
+  reg [3:0] credit_next [0:11];
+  reg credits_full;
+  reg credits_ready;
+  reg slot_free;
+  reg [1:0] cslot;
+
+  // A report's first chunk waits until the fill before it has moved the
+  // coefficient slot on and slot_free has followed it.
+  reg fill_pending;
+  reg fill_seen;
+  wire fill_settled = !fill_pending && !fill_valid && !fill_seen;
+  // The credit check is registered from the positions of the cycle before,
+  // so a chunk is not emitted in the cycle after another.
+  wire emit = extract_state == E_EMIT && !flushed_now && credits_ready && !cw_valid && slot_free && fill_settled;
+  wire extract_free = extract_state == E_IDLE || emit;
+  wire issue = state == S_WALK && !flushed_now && pick_valid && extract_free;
+
+  always @(posedge clk) begin
+    if (clk_reset || state != S_WALK || issue)
+      pick_valid <= 1'b0;
+    else
+      pick_valid <= select_more && select_counted;
+  end
+
+  always @(posedge clk) begin
+    pick_chunk <= select_chunk;
+    pick_bits <= select_bits;
+    pick_strongest <= select_strongest;
+    pick_fields <= chunk_fields;
+    pick_run1_end <= run1_end;
+    pick_run2_start <= run2_start;
+    pick_passes <= chunk_passes;
+    pick_x <= select_x;
+    pick_x2 <= select_x2;
+    pick_walk_x <= (select_count < group1_fields) ? select_x : select_x2;
+  end
+
+  always @(posedge clk) begin
+    if (state != S_WALK)
+      select_chunk <= 4'd0;
+    else if (issue)
+      select_chunk <= select_chunk + 4'd1;
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      extract_chunk <= pick_chunk;
+      next_bits <= pick_bits;
+      chunk_strongest <= pick_strongest;
+      extract_fields <= pick_fields;
+      extract_run1_end <= pick_run1_end;
+      extract_run2_start <= pick_run2_start;
+      extract_first_x <= pick_x;
+      extract_second_x <= pick_x2;
+    end
+  end
+
+  wire field_pass = pass_ready && pass_kind == K_FIELDS;
+  wire [3:0] current_pass = extract_passes & ~(extract_passes - 4'd1);
+  wire [3:0] later_passes = extract_passes & ~current_pass;
+  wire pass_half = current_pass[2] || current_pass[3];
+  wire pass_run2 = current_pass[1] || current_pass[3];
+  wire following_half = !later_passes[1];
+  wire following_run2 = later_passes[1] || !later_passes[2];
+  wire [12:0] following_x = (following_run2 ? extract_second_x : extract_first_x) + (following_half ? 13'd56 : 13'd0);
+
+  always @(posedge clk) begin
+    if (clk_reset)
+      extract_passes <= 4'd0;
+    else if (issue)
+      extract_passes <= pick_passes;
+    else if (field_pass)
+      extract_passes <= later_passes;
+  end
+
+  // A chunk of a report that a flush has dropped is not emitted, so it waits
+  // on no credit or coefficient slot.
+  always @(posedge clk) begin
+    if (clk_reset) begin
+      extract_state <= E_IDLE;
+    end else begin
+      case (extract_state)
+        E_PASS:
+          if (field_pass && later_passes == 4'd0)
+            extract_state <= E_EMIT;
+        E_EMIT:
+          if (issue)
+            extract_state <= (pick_passes != 4'd0) ? E_PASS : E_EMIT;
+          else if (emit || flushed_now)
+            extract_state <= E_IDLE;
+        default:
+          if (issue)
+            extract_state <= (pick_passes != 4'd0) ? E_PASS : E_EMIT;
+      endcase
+    end
+  end
+
+  // ranks from counts of aligned groups of 8, 4, 2 and 1 positions
+  reg [1:0] pair_count [0:7];
+  reg [2:0] quad_count [0:3];
+  reg [3:0] octet_count;
+  reg [3:0] rank_of [0:15];
+
+  always @(*) begin : rank_count
+    integer position;
+
+    for (position = 0; position < 8; position = position + 1)
+      pair_count[position] = {1'b0, next_bits[2*position]} + {1'b0, next_bits[2*position+1]};
+    for (position = 0; position < 4; position = position + 1)
+      quad_count[position] = {1'b0, pair_count[2*position]} + {1'b0, pair_count[2*position+1]};
+    octet_count = {1'b0, quad_count[0]} + {1'b0, quad_count[1]};
+    for (position = 0; position < 16; position = position + 1)
+      rank_of[position] = (position[3] ? octet_count : 4'd0)
+                        + (position[2] ? {1'b0, quad_count[position[3:2] - 1]} : 4'd0)
+                        + (position[1] ? {2'd0, pair_count[position[3:1] - 1]} : 4'd0)
+                        + (position[0] ? {3'd0, next_bits[position - 1]} : 4'd0);
+  end
+
+  // field register, filled eight fields a pass
+  // kept as sixteen registers, not a memory: as a memory, synthesis widened it
+  // to two words of 56 bits, and the registers lost the names that tie them to
+  // this array in the equivalence check against the RTL
+  (* mem2reg *)
+  reg [6:0] fields [0:15];
+  reg [7:0] field_write;
+  reg [4:0] field_rank [0:7];
+
+  always @(*) begin : field_select
+    integer index;
+
+    for (index = 0; index < 8; index = index + 1) begin
+      field_rank[index] = {1'b0, pass_half, index[2:0]};
+      if (pass_run2)
+        field_write[index] = field_pass && field_rank[index] >= extract_run2_start && field_rank[index] < extract_fields;
+      else
+        field_write[index] = field_pass && field_rank[index] < extract_run1_end;
+    end
+  end
+
+  always @(posedge clk) begin : field_store
+    integer index;
+
+    for (index = 0; index < 8; index = index + 1)
+      if (field_write[index])
+        fields[{pass_half, index[2:0]}] <= pass_bits[7*index +: 7];
+  end
+
+  // A position ranks no higher than its index, so the entries above it are
+  // copies of its own entry and their multiplexer inputs merge.
+  reg [111:0] reachable [0:15];
+  reg [7:0] code_of [0:15];
+  reg [6:0] chosen [0:15];
+
+  always @(*) begin : code_select
+    integer position;
+    integer below;
+
+    for (position = 0; position < 16; position = position + 1) begin
+      for (below = 0; below < 16; below = below + 1)
+        reachable[position][7*below +: 7] = (below <= position) ? fields[below] : fields[position];
+      chosen[position] = reachable[position][7*rank_of[position] +: 7];
+      if (chunk_strongest[position])
+        code_of[position] = STRONGEST_CODE;
+      else if (next_bits[position] && {1'b0, rank_of[position]} < extract_fields)
+        code_of[position] = {1'b1, chosen[position]};
+      else
+        code_of[position] = 8'd0;
+    end
+  end
+
+  // positions of the chunk being extracted
+  reg [15:0] chunk_enable;
+  reg [1:0] layer_at [0:15];
+  reg [3:0] bank_at [0:15];
+  reg [1:0] tap_at [0:15];
 
   // Positions advance by 16 a chunk. Sixteen is a whole number of layer
   // groups except at rank 3, where the layer also moves on by one.
@@ -546,223 +774,113 @@ module csid_walker (
     end
   end
 
-  always @(posedge clk) begin
-    if (state != S_WALK)
-      chunk_enable <= below_limit(4'd0, positions);
-    else if (chunk_done)
-      chunk_enable <= below_limit(chunk + 4'd1, positions);
-  end
+  // positions of the next chunk, taken when a chunk is emitted
+  reg [15:0] enable_next;
+  reg [1:0] layer_next [0:15];
+  reg [3:0] bank_next [0:15];
+  reg [1:0] tap_next [0:15];
+  reg [15:0] bank_positions [0:11];
 
-  always @(posedge clk) begin : place_update
+  always @(*) begin : place_advance
     integer position;
 
     for (position = 0; position < 16; position = position + 1) begin
       if (state != S_WALK) begin
-        {layer_at[position], bank_at[position], tap_at[position]} <= first_place(position[3:0], rank_m1, beams_code);
-      end else if (chunk_done) begin
+        {layer_next[position], bank_next[position], tap_next[position]} = first_place(position[3:0], rank_m1, beams_code);
+      end else if (emit) begin
         if (rank_three)
-          layer_at[position] <= layer_wrap[position] ? 2'd0 : layer_at[position] + 2'd1;
-        bank_at[position] <= bank_of_beam(next_beam[position], beams_code);
-        tap_at[position] <= tap_at[position] + tap_step + {1'b0, beam_wrap[position]};
+          layer_next[position] = layer_wrap[position] ? 2'd0 : layer_at[position] + 2'd1;
+        else
+          layer_next[position] = layer_at[position];
+        bank_next[position] = bank_of_beam(next_beam[position], beams_code);
+        tap_next[position] = tap_at[position] + tap_step + {1'b0, beam_wrap[position]};
+      end else begin
+        layer_next[position] = layer_at[position];
+        bank_next[position] = bank_at[position];
+        tap_next[position] = tap_at[position];
       end
     end
+    if (state != S_WALK)
+      enable_next = below_limit(4'd0, positions);
+    else if (emit)
+      enable_next = below_limit(extract_chunk + 4'd1, positions);
+    else
+      enable_next = chunk_enable;
   end
 
-  // running count and field offset
-  wire [12:0] field2_x = field_x + {5'd0, group2_bits};
-
-  always @(posedge clk) begin
-    if (state != S_WALK) begin
-      chunk <= 4'd0;
-      count <= 8'd0;
-      field_x <= field1_offset;
-    end else begin
-      if (chunk_done)
-        chunk <= chunk + 4'd1;
-      if (issue) begin
-        count <= count + {3'd0, next_count};
-        field_x <= field_x + {5'd0, next_count, 3'd0} - {8'd0, next_count};
-      end
-    end
-  end
-
-  // Field k of a chunk lies at bit 7k after field_x while the fields are in
-  // group 1, and after field2_x (B2 bits later) once they are in group 2, so
-  // the two runs merge by rank. Each pass takes eight fields of one run.
-  wire [8:0] run1_left = {1'b0, group1_fields} - {1'b0, count};
-  wire [8:0] fields_left = {1'b0, field_limit} - {1'b0, count};
-  wire [4:0] run2_start = run1_left[8] ? 5'd0 : (run1_left > 9'd16) ? 5'd16 : run1_left[4:0];
-  wire [4:0] valid_fields = fields_left[8] ? 5'd0 : (fields_left > 9'd16) ? 5'd16 : fields_left[4:0];
-  wire [4:0] chunk_fields = (next_count < valid_fields) ? next_count : valid_fields;
-  wire [4:0] run1_end = (chunk_fields < run2_start) ? chunk_fields : run2_start;
-  wire [3:0] chunk_passes = {chunk_fields > run2_start && chunk_fields > 5'd8,
-                             run1_end > 5'd8,
-                             chunk_fields > run2_start && run2_start < 5'd8,
-                             run1_end != 5'd0};
-
-  // ranks from counts of aligned groups of 8, 4, 2 and 1 positions
-  reg [1:0] pair_count [0:7];
-  reg [2:0] quad_count [0:3];
-  reg [3:0] octet_count;
-  reg [3:0] rank_of [0:15];
-
-  always @(*) begin : rank_count
+  always @(*) begin : bank_match
+    integer bank;
     integer position;
 
-    for (position = 0; position < 8; position = position + 1)
-      pair_count[position] = {1'b0, next_bits[2*position]} + {1'b0, next_bits[2*position+1]};
-    for (position = 0; position < 4; position = position + 1)
-      quad_count[position] = {1'b0, pair_count[2*position]} + {1'b0, pair_count[2*position+1]};
-    octet_count = {1'b0, quad_count[0]} + {1'b0, quad_count[1]};
-    for (position = 0; position < 16; position = position + 1)
-      rank_of[position] = (position[3] ? octet_count : 4'd0)
-                        + (position[2] ? {1'b0, quad_count[position[3:2] - 1]} : 4'd0)
-                        + (position[1] ? {2'd0, pair_count[position[3:1] - 1]} : 4'd0)
-                        + (position[0] ? {3'd0, next_bits[position - 1]} : 4'd0);
+    for (bank = 0; bank < 12; bank = bank + 1)
+      for (position = 0; position < 16; position = position + 1)
+        bank_positions[bank][position] = chunk_enable[position] && bank_at[position] == bank[3:0];
   end
 
-  // extraction stage, while the position registers hold the chunk
-  reg [4:0] extract_fields;
-  reg [4:0] extract_run1_end;
-  reg [4:0] extract_run2_start;
-  reg [12:0] extract_first_x;
-  reg [12:0] extract_second_x;
-  reg [3:0] extract_passes;
-
-  always @(posedge clk) begin
-    if (issue) begin
-      extract_fields <= chunk_fields;
-      extract_run1_end <= run1_end;
-      extract_run2_start <= run2_start;
-      extract_first_x <= field_x;
-      extract_second_x <= field2_x;
-    end
-  end
-
-  wire field_pass = pass_ready && pass_kind == K_FIELDS;
-  wire [3:0] current_pass = extract_passes & ~(extract_passes - 4'd1);
-  wire [3:0] later_passes = extract_passes & ~current_pass;
-  wire pass_half = current_pass[2] || current_pass[3];
-  wire pass_run2 = current_pass[1] || current_pass[3];
-  wire following_half = !later_passes[1];
-  wire following_run2 = later_passes[1] || !later_passes[2];
-  wire [12:0] following_x = (following_run2 ? extract_second_x : extract_first_x) + (following_half ? 13'd56 : 13'd0);
-
-  always @(posedge clk) begin
-    if (clk_reset)
-      extract_passes <= 4'd0;
-    else if (issue)
-      extract_passes <= chunk_passes;
-    else if (field_pass)
-      extract_passes <= later_passes;
-  end
-
-  always @(posedge clk) begin
-    if (clk_reset) begin
-      extract_state <= E_IDLE;
-    end else begin
-      case (extract_state)
-        E_PASS:
-          if (field_pass && later_passes == 4'd0)
-            extract_state <= E_EMIT;
-        E_EMIT:
-          extract_state <= E_SHOW;
-        default:
-          if (issue)
-            extract_state <= (chunk_passes != 4'd0) ? E_PASS : E_EMIT;
-          else
-            extract_state <= E_IDLE;
-      endcase
-    end
-  end
-
-  // field register, filled eight fields a pass
-  // kept as sixteen registers, not a memory: as a memory, synthesis widened it
-  // to two words of 56 bits, and the registers lost the names that tie them to
-  // this array in the equivalence check against the RTL
-  (* mem2reg *)
-  reg [6:0] fields [0:15];
-  reg [7:0] field_write;
-  reg [4:0] field_rank [0:7];
-
-  always @(*) begin : field_select
-    integer index;
-
-    for (index = 0; index < 8; index = index + 1) begin
-      field_rank[index] = {1'b0, pass_half, index[2:0]};
-      if (pass_run2)
-        field_write[index] = field_pass && field_rank[index] >= extract_run2_start && field_rank[index] < extract_fields;
-      else
-        field_write[index] = field_pass && field_rank[index] < extract_run1_end;
-    end
-  end
-
-  always @(posedge clk) begin : field_store
-    integer index;
-
-    for (index = 0; index < 8; index = index + 1)
-      if (field_write[index])
-        fields[{pass_half, index[2:0]}] <= pass_bits[7*index +: 7];
-  end
-
-  // A position ranks no higher than its index, so the entries above it are
-  // copies of its own entry and their multiplexer inputs merge.
-  reg [111:0] reachable [0:15];
-  reg [7:0] code_of [0:15];
-  reg [6:0] chosen [0:15];
-
-  always @(*) begin : code_select
+  always @(posedge clk) begin : place_update
     integer position;
-    integer below;
+    integer bank;
 
+    chunk_enable <= enable_next;
     for (position = 0; position < 16; position = position + 1) begin
-      for (below = 0; below < 16; below = below + 1)
-        reachable[position][7*below +: 7] = (below <= position) ? fields[below] : fields[position];
-      chosen[position] = reachable[position][7*rank_of[position] +: 7];
-      if (chunk_strongest[position])
-        code_of[position] = STRONGEST_CODE;
-      else if (next_bits[position] && {1'b0, rank_of[position]} < extract_fields)
-        code_of[position] = {1'b1, chosen[position]};
-      else
-        code_of[position] = 8'd0;
+      layer_at[position] <= layer_next[position];
+      bank_at[position] <= bank_next[position];
+      tap_at[position] <= tap_next[position];
     end
   end
 
+  // bank needs of the chunk the positions hold, and whether the credits cover them
+  reg [2:0] need_now [0:11];
+  reg credits_cover;
+
+  always @(*) begin : need_count
+    integer bank;
+
+    credits_cover = 1'b1;
+    for (bank = 0; bank < 12; bank = bank + 1) begin
+      need_now[bank] = bank_count(bank_positions[bank]);
+      if (credit_next[bank] < {1'b0, need_now[bank]})
+        credits_cover = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin : need_update
+    integer bank;
+
+    credits_ready <= credits_cover;
+    for (bank = 0; bank < 12; bank = bank + 1)
+      need[bank] <= need_now[bank];
+  end
+
+  // chunk writes
   always @(posedge clk) begin
     if (clk_reset)
       cw_valid <= 1'b0;
     else
-      cw_valid <= extract_state == E_EMIT;
+      cw_valid <= emit;
   end
 
   always @(posedge clk) begin : code_output
     integer position;
 
     if (extract_state == E_EMIT) begin
-      for (position = 0; position < 16; position = position + 1)
+      cw_enable <= chunk_enable;
+      for (position = 0; position < 16; position = position + 1) begin
         cw_code[8*position +: 8] <= code_of[position];
+        cw_bank[4*position +: 4] <= bank_at[position];
+        cw_addr[6*position +: 6] <= {cslot, layer_at[position], tap_at[position]};
+      end
     end
   end
 
-  assign cw_enable = chunk_enable;
-
-  genvar p;
-  generate
-    for (p = 0; p < 16; p = p + 1) begin : chunk_place
-      assign cw_bank[4*p +: 4] = bank_at[p];
-      assign cw_addr[6*p +: 6] = {cslot, layer_at[p], tap_at[p]};
-    end
-  endgenerate
-
   // bank queue credits
-  reg [3:0] credit_next [0:11];
 
   always @(*) begin : credit_sum
     integer bank;
 
     credits_full = 1'b1;
     for (bank = 0; bank < 12; bank = bank + 1) begin
-      credit_next[bank] = credit[bank] - (issue ? {1'b0, next_need[bank]} : 4'd0) + {3'd0, done[bank]};
+      credit_next[bank] = credit[bank] - (emit ? {1'b0, need[bank]} : 4'd0) + {3'd0, done[bank]};
       if (credit[bank] != QUEUE_DEPTH)
         credits_full = 1'b0;
     end
@@ -786,7 +904,7 @@ module csid_walker (
   wire last_layer = pass_layer == rank_m1;
   wire map2_follows = level == 2'd0 && next_row_start > group1_bits;
   wire more_rows = next_row_start < load_limit;
-  wire [12:0] next_walk_x = (count < group1_fields) ? field_x : field2_x;
+  wire [12:0] next_walk_x = pick_valid ? pick_walk_x : pass_x;
 
   always @(posedge clk) begin
     if (clk_reset) begin
@@ -804,9 +922,9 @@ module csid_walker (
     end else if (flushed_now && state != S_WALK) begin
       pass_valid <= 1'b0;
     end else if (issue) begin
-      pass_valid <= chunk_passes != 4'd0;
+      pass_valid <= pick_passes != 4'd0;
       pass_kind <= K_FIELDS;
-      pass_x <= chunk_passes[0] ? field_x : field2_x;
+      pass_x <= pick_passes[0] ? pick_x : pick_x2;
     end else if (pass_ready) begin
       case (pass_kind)
         K_BEAMS: begin
@@ -863,43 +981,54 @@ module csid_walker (
 
   wire header_done = pass_ready && ((pass_kind == K_LAYER && last_layer && level == 2'd2) || pass_kind == K_REFERENCE);
   wire bitmap_done = pass_ready && ((pass_kind == K_BITMAP1 && !map2_follows && !more_rows) || (pass_kind == K_BITMAP2 && !more_rows));
-  wire walk_done = (!more_chunks || flushed_now) && extract_state == E_IDLE;
+  wire walk_done = (!select_more || flushed_now) && extract_state == E_IDLE;
   wire idle_reads = !pr_valid && !flight1_valid && !flight2_valid;
+
+  // A report's payload slot is released and the next job taken in the cycle
+  // that its last read has returned.
+  wire drain_done = state == S_DRAIN && idle_reads && !fill_pending;
+  wire take_job = job_valid && (state == S_IDLE || state == S_RELEASE || drain_done);
+
+  assign job_pop = take_job;
 
   // report sequence
   always @(posedge clk) begin
     if (clk_reset) begin
       state <= S_IDLE;
       flushed <= 1'b0;
-      job_pop <= 1'b0;
       fill_valid <= 1'b0;
       slot_release <= 1'b0;
       slot_release_id <= 3'd0;
       cslot <= 2'd0;
       slot_free <= 1'b0;
+      fill_pending <= 1'b0;
+      fill_seen <= 1'b0;
     end else begin
-      job_pop <= 1'b0;
       fill_valid <= 1'b0;
       slot_release <= 1'b0;
       slot_free <= cslot_free[cslot];
+      fill_seen <= fill_valid;
+
+      // the fill waits for every queued write of the report
+      if (cmd_flush) begin
+        fill_pending <= 1'b0;
+      end else if (fill_pending && credits_full) begin
+        fill_valid <= 1'b1;
+        fill_pending <= 1'b0;
+      end
 
       if (fill_valid)
         cslot <= cslot + 2'd1;
 
-      if (state == S_TAKE)
+      if (take_job)
         flushed <= job[27] || cmd_flush;
       else if (cmd_flush)
         flushed <= 1'b1;
 
       case (state)
         S_IDLE:
-          if (job_valid) begin
-            job_pop <= 1'b1;
-            flushed <= 1'b0;
-            state <= S_TAKE;
-          end
-        S_TAKE:
-          state <= S_WAIT;
+          if (take_job)
+            state <= S_WAIT;
         S_WAIT:
           if (slot_ended[slot]) begin
             if (dropped || slot_error[slot] || flushed_now)
@@ -921,21 +1050,29 @@ module csid_walker (
           if (walk_done)
             state <= S_DRAIN;
         S_DRAIN:
-          if (idle_reads && credits_full) begin
-            fill_valid <= !flushed_now;
-            state <= S_RELEASE;
+          if (drain_done) begin
+            fill_pending <= !flushed_now;
+            slot_release <= 1'b1;
+            slot_release_id <= slot;
+            state <= take_job ? S_WAIT : S_IDLE;
           end
         default: begin
           slot_release <= 1'b1;
           slot_release_id <= slot;
-          state <= S_IDLE;
+          state <= take_job ? S_WAIT : S_IDLE;
         end
       endcase
     end
   end
 
+  // The walked report's parameters are held for its fill, so that the next
+  // report's header passes can run while its writes drain.
+  always @(posedge clk) begin
+    if (drain_done)
+      fill_params <= {vector_count, reference_codes, fill_polarization, frequency_indices, beam_indices,
+                      rotation2, rotation1, layout, subbands, taps_code, beams_code, rank_m1, report_id};
+  end
+
   assign fill_slot = cslot;
-  assign fill_params = {vector_count, reference_codes, fill_polarization, frequency_indices, beam_indices,
-                        rotation2, rotation1, layout, subbands, taps_code, beams_code, rank_m1, report_id};
 
 endmodule

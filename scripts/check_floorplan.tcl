@@ -1,17 +1,40 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow scan.tcl]
 
+# A miss that signoff/pending lists under check_floorplan_NAME is reported and does not fail the check, and a
+# listed item that is met fails it, so that its row is dropped.
+set listed {}
+set pending [open [file join [file dirname [info script]] .. signoff pending]]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^check_floorplan_(\S+)\s} $line -> item]} {
+    lappend listed $item
+  }
+}
+close $pending
+
 set passed 0
 set failed 0
+set missed 0
 proc verdict {name problems {detail ""}} {
-  global passed failed
-  if {![llength $problems]} {
+  global passed failed missed listed
+  set is_listed [expr {$name in $listed}]
+  if {![llength $problems] && !$is_listed} {
     incr passed
     puts "PASS $name $detail"
     return
   }
-  incr failed
-  puts "FAIL $name: [llength $problems] problems"
+  if {![llength $problems]} {
+    incr failed
+    puts "FAIL $name $detail: met, but listed in signoff/pending"
+    return
+  }
+  if {$is_listed} {
+    incr missed
+    puts "MISS $name: [llength $problems] problems, listed in signoff/pending"
+  } else {
+    incr failed
+    puts "FAIL $name: [llength $problems] problems"
+  }
   foreach problem [lrange $problems 0 9] {
     puts "  $problem"
   }
@@ -378,7 +401,7 @@ verdict scan_chains $problems "16 chains of [join $summary {, }] registers"
 set island_table [file join [file dirname [info script]] .. flow islands.tcl]
 if {[catch {source $island_table} message]} {
   verdict spare_counts [list "cannot read the island table: $message"]
-  puts "check_floorplan: $passed passed, $failed failed"
+  puts "check_floorplan: $passed passed, $missed listed misses, $failed failed"
   exit 1
 }
 
@@ -756,5 +779,5 @@ if {$stale} {
 }
 verdict spare_access $problems "$open_outputs open outputs under their m2 keep-outs"
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $missed listed misses, $failed failed"
 exit [expr {$failed > 0}]

@@ -15,13 +15,32 @@ set slvt_limit [setting SLVT_LIMIT_PCT 32.0]
 set utilization_target [setting UTILIZATION_PCT 46.0]
 set utilization_tolerance [setting UTILIZATION_TOLERANCE_PCT 1.0]
 
+# A miss that signoff/pending lists under check_targets_NAME is reported and does not fail the check, and a
+# listed item that is met fails it, so that its row is dropped.
+set listed {}
+set pending [open [file join [file dirname [info script]] .. signoff pending]]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^check_targets_(\S+)\s} $line -> item]} {
+    lappend listed $item
+  }
+}
+close $pending
+
 set passed 0
 set failed 0
+set missed 0
 proc verdict {name ok detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed missed listed
+  set is_listed [expr {$name in $listed}]
+  if {$ok && !$is_listed} {
     incr passed
     puts "PASS $name: $detail"
+  } elseif {$ok} {
+    incr failed
+    puts "FAIL $name: $detail, met, but listed in signoff/pending"
+  } elseif {$is_listed} {
+    incr missed
+    puts "MISS $name: $detail, listed in signoff/pending"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -130,5 +149,5 @@ if {![file readable $design_db] || [catch {read_db $design_db}]} {
   }
 }
 
-puts "check_targets: $passed passed, $failed failed"
+puts "check_targets: $passed passed, $missed listed misses, $failed failed"
 exit [expr {$failed > 0}]

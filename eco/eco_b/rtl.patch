@@ -166,7 +166,7 @@
 --- a/rtl/csid_walker.v
 +++ b/rtl/csid_walker.v
 @@ -24,7 +24,10 @@
-   output wire [95:0]  cw_addr,
+   output reg  [95:0]  cw_addr,
    output reg  [127:0] cw_code,
    input  wire [11:0]  bank_done,
 -  input  wire         cmd_flush
@@ -177,8 +177,8 @@
  );
  
    localparam QUEUE_DEPTH = 8;
-@@ -866,6 +869,19 @@
-   wire walk_done = (!more_chunks || flushed_now) && extract_state == E_IDLE;
+@@ -984,10 +987,23 @@
+   wire walk_done = (!select_more || flushed_now) && extract_state == E_IDLE;
    wire idle_reads = !pr_valid && !flight1_valid && !flight2_valid;
  
 +  // A parity mismatch in a report that no flush has dropped holds the walker
@@ -194,19 +194,15 @@
 +      parity_hold <= hold_start | (parity_hold & ~cmd_resume);
 +  end
 +
-   // report sequence
-   always @(posedge clk) begin
-     if (clk_reset) begin
-@@ -893,7 +909,7 @@
+   // A report's payload slot is released and the next job taken in the cycle
+   // that its last read has returned.
+   wire drain_done = state == S_DRAIN && idle_reads && !fill_pending;
+-  wire take_job = job_valid && (state == S_IDLE || state == S_RELEASE || drain_done);
++  wire take_job = job_valid && !parity_hold && (state == S_IDLE || state == S_RELEASE || drain_done);
  
-       case (state)
-         S_IDLE:
--          if (job_valid) begin
-+          if (job_valid && !parity_hold) begin
-             job_pop <= 1'b1;
-             flushed <= 1'b0;
-             state <= S_TAKE;
-@@ -932,6 +948,10 @@
+   assign job_pop = take_job;
+ 
+@@ -1063,6 +1079,10 @@
          end
        endcase
      end
@@ -216,7 +212,7 @@
 +      flushed <= 1'b1;
    end
  
-   assign fill_slot = cslot;
+   // The walked report's parameters are held for its fill, so that the next
 --- a/rtl/jasmine_csid.v
 +++ b/rtl/jasmine_csid.v
 @@ -67,9 +67,9 @@

@@ -1,0 +1,109 @@
+Walker running count at one chunk a cycle
+==========================================
+
+The walker's running set-bit count took one chunk of 16 bitmap positions per
+4 to 9 cycles. A chunk was issued only once the previous chunk's field
+passes, its code output and a show cycle had finished, and the registered
+bits of the next chunk were refreshed for a cycle after that. The rate of
+vectors hid it at four lanes, where a vector start slot is 60 cycles, but at
+twelve lanes a stream of one-vector reports fell well below one vector every
+20 cycles.
+
+Fault seen
+----------
+
+The testbench gained a ``rate`` run (cases ``rate_l6`` and ``rate_l2`` of
+model/gen_cases.py: 184 rank-1 reports back to back after both resets at
+their minimum lengths, K_NZ 1 to 48 at L = 6, Mv = 4 and 1 to 4 at L = 2,
+Mv = 1, LEN equal to G0 + G1 + G2). From the first beat of the ninth vector
+to that of the last, 175 start slots of 240/LANES cycles are allowed. A
+white-box build (scripts/bench_lanes.sh, ``-DWHITE_BOX``) also watches the
+walker and fails a chunk taken by the count later than one cycle after the
+chunk before it. On the walker of release 2.0, with the monitor attached
+to its issue signal:
+
+.. code-block:: text
+
+   rate_l6: vectors 9 to 184 took 7340 cycles, over 3500 at one every 20
+   rate_l2: vectors 9 to 184 took 3960 cycles, over 3500 at one every 20
+   BENCH FAIL [omission] at 275.724 ns: walker count took chunk 1 4 cycles after chunk 0
+   BENCH FAIL [rate] at 118.548 ns: walker count took chunk 1 9 cycles after chunk 0
+
+At four lanes both cases met their bound of 10,500 cycles exactly.
+
+Change
+------
+
+rtl/csid_walker.v now splits the walk in three:
+
+- the running count takes one chunk a cycle from the first cycle of the
+  walk, whatever the chunks hold, and stores the count, field offset and
+  bit count of every chunk (12 entries);
+- a pick stage registers the next chunk's bits, field runs, passes and
+  offsets from those entries, with a bypass for the chunk that the count
+  takes in the same cycle;
+- the extraction stage reads the fields of the picked chunk in passes of
+  eight and writes the chunk to the crossbar. Its credit check is registered
+  from the positions of the cycle before, so chunks leave at most every
+  other cycle.
+
+Around the walk, the fill of a report waits for its bank writes while the
+next report is read and walked, with the fill parameters held in their own
+register, and the next job is taken in the cycle that the last read of the
+report returns, in place of separate release, idle and take cycles.
+
+The first version computed the bank needs of the next chunk's positions in
+the cycle that a chunk left, and took every pick in the cycle it was
+selected. Its placement (THREADS=4, placement parasitics, ideal clocks)
+failed by 64.9 ps from ``u_walker.bank_gap[1]`` through the position
+advance and the bank count to ``u_walker.need[1][2]``, by 56.4 ps into
+``u_walker.pass_x`` and by 51.9 ps into ``u_walker.step_count``. The pick
+stage, the registered credit check and a registered copy of the strongest
+positions followed.
+
+Results
+-------
+
+.. list-table:: Bench, scripts/bench_lanes.sh with every run of design.json
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 walker
+     - Walker now
+   * - chunks taken by the count, largest gap (cycles)
+     - 4 to 9
+     - 1
+   * - ``rate_l6`` at 12 lanes, vectors 9 to 184 (bound 3,500)
+     - 7,340
+     - 4,860
+   * - ``rate_l2`` at 12 lanes (bound 3,500)
+     - 3,960
+     - 3,500
+   * - ``rate_l6`` and ``rate_l2`` at 10 lanes (bound 4,200)
+     - not run
+     - 4,896 and 4,200
+   * - ``rate_l6`` and ``rate_l2`` at 8 lanes (bound 5,250)
+     - not run
+     - 5,250 and 5,250
+   * - ``rate_l6`` and ``rate_l2`` at 4 lanes (bound 10,500)
+     - 10,500 and 10,500
+     - 10,500 and 10,500
+
+``rate_l6`` at twelve lanes still misses: the walker takes about 28 cycles
+a report there (4,860 / 175). The rest of that time is the header, bitmap
+and field passes, the read latency of the payload banks, and reads that
+wait while the ingress writes the same bank. Reading the next report's
+payload during a walk would cut it, but a parity mismatch in such a word
+would then arrive while another report is walked, against the rule of the
+parity hold that a bad word belongs to the report being walked. The miss
+stands in signoff/pending as ``bench_lanes_rate_l6``. CI runs the run and
+accepts it only while it fails on that bound alone.
+
+The block grows by 752 registers, all in the walker. At the frozen outline
+the starting utilization rises from 45.97% to 47.66% (synthesis: 96,171
+cells against 91,975), outside the floorplan check's 46 ± 0.5% and the target check's
+46 ± 1%. Both checks now report an item that signoff/pending lists under
+``check_floorplan_NAME`` or ``check_targets_NAME`` as a miss, and fail on a
+listed item that is met. On the release 2.0 RTL, where the utilization is
+45.97%, the floorplan check failed with ``FAIL utilization 45.97%: met, but
+listed in signoff/pending``.
