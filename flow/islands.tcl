@@ -47,6 +47,7 @@ foreach y {106 118} {
     lappend islands [list control register_file {hclk clk} $x $y]
   }
 }
+lappend islands [list control register_file {hclk clk} 144 126]
 foreach y {70 86 102} {
   foreach x {20 40 60 80} {
     lappend islands [list control walker clk $x $y]
