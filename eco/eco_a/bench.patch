@@ -8,7 +8,7 @@
  
    // ports
    logic clk = 1'b0;
-@@ -209,7 +210,10 @@
+@@ -215,7 +216,10 @@
      bit cut;
      logic [63:0] entry;
  
@@ -20,16 +20,16 @@
      require_file({folder, "meta.hex"});
      require_file({folder, "profiles.hex"});
      require_file({folder, "beats.hex"});
-@@ -1063,7 +1067,7 @@
-     wait (hresetn === 1'b1);
+@@ -1106,7 +1110,7 @@
+     logic [31:0] id;
      ahb_read(REG_ID, id);
      lanes = int'(id[7:0]);
 -    if (id[31:8] !== 24'hC51D01) fail($sformatf("ID reads 0x%08h", id));
 +    if (id[31:8] !== {16'hC51D, ID_REVISION}) fail($sformatf("ID reads 0x%08h", id));
      if (!(lanes inside {4, 5, 6, 8, 10, 12})) give_up($sformatf("ID gives %0d lanes", lanes));
+     if (lanes != LANES) give_up($sformatf("ID gives %0d lanes, the bench is built for %0d", lanes, LANES));
    endtask
- 
-@@ -1100,6 +1104,24 @@
+@@ -1144,6 +1148,24 @@
      if (latency_count == 0) fail("no descriptor latency was measured");
    endtask
  
@@ -54,7 +54,7 @@
    task automatic test_backpressure();
      int third;
      load_case(0, "mixed");
-@@ -1287,7 +1309,7 @@
+@@ -1331,7 +1353,7 @@
      ahb_wait(ahb_push(1'b0, REG_ID, '0, 3'd1));
      ahb_wait(ahb_push(1'b0, REG_ID, '0, 3'd3));
      ahb_wait(ahb_push(1'b0, REG_CTRL + 12'd2, '0));
@@ -63,7 +63,7 @@
      ahb_expect(REG_STATUS, 32'd0, "STATUS after a write");
      for (int n = 1; n < 4; n++)
        ahb_expect(profile_address(n), 32'h5A5A_5A5A & PROFILE_MASK, "PROFILE after unmapped writes");
-@@ -1355,7 +1377,7 @@
+@@ -1399,7 +1421,7 @@
      ids.push_back(ahb_push(1'b0, profile_address(0), '0));
      check_result(ids[1], 32'h0000_0111, "PROFILE 0 read right after its write");
      check_result(ids[5], 32'h0000_0222, "PROFILE 1 read behind an ERROR");
@@ -72,7 +72,7 @@
      check_result(ids[8], 32'h0000_0111, "PROFILE 0 read behind an ERROR");
      ids.delete();
  
-@@ -1400,7 +1422,7 @@
+@@ -1444,7 +1466,7 @@
      ids.push_back(ahb_push(1'b0, profile_address(3), '0));
      ids.push_back(ahb_push(1'b0, REG_REPORTS, '0));
      reset_hclk_domain(2);
@@ -81,7 +81,7 @@
      check_result(ids[2], 32'h0021_0456, "PROFILE 3 written in the first cycle after hresetn");
      check_result(ids[3], 32'd0, "REPORTS after hresetn");
      for (int n = 0; n < 3; n++) ahb_expect(profile_address(n), 32'd0, "PROFILE after hresetn");
-@@ -1568,7 +1590,7 @@
+@@ -1612,7 +1634,7 @@
      tally_malformed = 0;
      tally_framing = 0;
      check_result(ids[1], 32'h0000_0135, "PROFILE 2 written in the first cycle after hresetn");
@@ -90,129 +90,22 @@
      check_result(ids[3], 32'd0, "COMMIT 0 after hresetn");
      for (int n = 0; n < 4; n++)
        if (n != 2) ahb_expect(profile_address(n), 32'd0, "PROFILE after hresetn");
-@@ -1669,10 +1691,14 @@
-     end
-   endtask
- 
--  task automatic finish_run();
-+  task automatic check_quiet();
-     clk_cycles(300);
-     if (desc_reports.size() != 0 || !only_cuttable_left() || !west_idle())
-       fail($sformatf("traffic left at the end: %s", traffic_state()));
-+  endtask
-+
-+  task automatic finish_run();
-+    check_quiet();
-     if (descriptors_checked == 0) fail("no descriptor was checked");
-     $display("checked %0d descriptors and %0d vector beats, %0d vectors of %0d reports cut by flush",
-              descriptors_checked, vector_beats_checked, vectors_cut, reports_cut);
-@@ -1683,23 +1709,48 @@
-     $finish;
-   endtask
- 
-+  // Every test of a merged run after the first starts as the run does, with both resets asserted and the
-+  // bench state as at time 0, and with its own seed.
-+  task automatic restart();
-+    check_quiet();
-+    @(negedge clk);
-+    rst_n = 1'b0;
-+    hreset_pending = 4;
-+    wait (hresetn === 1'b0);
-+    west_beats.delete();
-+    west_tags.delete();
-+    west_gap_percent = 0;
-+    dsc_ready_percent = 100;
-+    vec_ready_percent = 100;
-+    vec_hold_armed = 1'b0;
-+    record_starts = 1'b0;
-+    unmark_reports();
-+    tally_reports = 0;
-+    tally_vectors = 0;
-+    tally_malformed = 0;
-+    tally_framing = 0;
-+    parity_expected = 0;
-+  endtask
-+
-   // watchdog
-   initial begin
-     #300000;
-     give_up($sformatf("watchdog at %0d clk cycles, %s", clk_edge, traffic_state()));
-   end
- 
--  int unsigned seed = 1;
--
--  initial begin
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    west_random ^= seed * 32'h0101_0101;
--    east_random ^= seed * 32'h0001_0001;
--    test_random ^= seed * 32'h0100_0001;
--    $display("test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
-+  // +test=NAME[,NAME...] runs the tests in turn, +seed=N[,N...] gives each its seed (the last one repeats)
-+  function automatic void split_list(input string text, ref string items [$]);
-+    int start = 0;
-+    items.delete();
-+    for (int index = 0; index <= text.len(); index++)
-+      if (index == text.len() || text[index] == ",") begin
-+        items.push_back(text.substr(start, index - 1));
-+        start = index + 1;
-+      end
-+  endfunction
- 
--    case (test_name)
-+  task automatic run_test(input string name);
-+    case (name)
-       "workload": test_workload();
-       "omission": run_case("omission", 0);
-       "dense": run_case("dense", 10);
-@@ -1712,8 +1763,33 @@
-       "reset_hclk": test_reset_hclk();
+@@ -1848,6 +1870,7 @@
        "reset_both": test_reset_both();
        "flush": test_flush();
--      default: give_up($sformatf("unknown test %s", test_name));
+       "rate": test_rate();
 +      "rounding": test_rounding();
-+      default: give_up($sformatf("unknown test %s", name));
+       default: give_up($sformatf("unknown test %s", name));
      endcase
-+  endtask
-+
-+  initial begin
-+    string test_list = "workload";
-+    string seed_list = "1";
-+    string names [$];
-+    string seeds [$];
-+    int unsigned seed;
-+    void'($value$plusargs("test=%s", test_list));
-+    void'($value$plusargs("seed=%s", seed_list));
-+    split_list(test_list, names);
-+    split_list(seed_list, seeds);
-+
-+    foreach (names[i]) begin
-+      test_name = names[i];
-+      seed = seeds[i < seeds.size() ? i : seeds.size() - 1].atoi();
-+      if (i > 0) restart();
-+      west_random = 32'h2545_F491 ^ (seed * 32'h0101_0101);
-+      east_random = 32'h9E37_79B9 ^ (seed * 32'h0001_0001);
-+      bus_random = 32'h3C6E_F372;
-+      test_random = 32'h6A09_E667 ^ (seed * 32'h0100_0001);
-+      $display("test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
-+      run_test(test_name);
-+    end
-     finish_run();
-   end
- 
+   endtask
 --- a/design.json
 +++ b/design.json
-@@ -47,10 +47,10 @@
-       "+test=parity",
-       "+test=profile",
-       "+test=ahb",
--      "+test=reset_clk +seed=5",
--      "+test=reset_hclk +seed=7",
-+      "+test=reset_clk,reset_hclk +seed=5,7",
+@@ -50,7 +50,7 @@
+       "+test=reset_clk,reset_hclk +seed=5,7",
        "+test=reset_both +seed=11",
--      "+test=flush +seed=13"
-+      "+test=flush +seed=13",
-+      "+test=rounding"
+       "+test=flush +seed=13",
+-      "+test=rate"
++      "+test=rate,rounding"
      ]
    },
    "spec": "doc/specification.rst",

@@ -42,11 +42,11 @@
              c_im = (p * sin) >> 7
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -398,7 +398,31 @@
-     return [first, second]
+@@ -412,7 +412,31 @@
+     return cases
  
  
--CASES = (workload, omission, dense, framing, mixed, profile_pair)
+-CASES = (workload, omission, dense, framing, mixed, profile_pair, rate)
 +def rounding():
 +    case = Case("rounding", 107, [
 +        (profile_register(4, 4, 8, (8, 2), 255), True),
@@ -71,7 +71,7 @@
 +    return [case]
 +
 +
-+CASES = (workload, omission, dense, framing, mixed, profile_pair, rounding)
++CASES = (workload, omission, dense, framing, mixed, profile_pair, rate, rounding)
  
  
  def write_readme(folder, summary):

@@ -1,6 +1,6 @@
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -62,3 +62,9 @@
+@@ -74,3 +74,9 @@
       - 32
       - 0
       - 0

@@ -229,11 +229,11 @@
  
      lines = []
      vector_beat = 0
-@@ -422,7 +424,35 @@
+@@ -436,7 +438,35 @@
      return [case]
  
  
--CASES = (workload, omission, dense, framing, mixed, profile_pair, rounding)
+-CASES = (workload, omission, dense, framing, mixed, profile_pair, rate, rounding)
 +def hold():
 +    case = Case("hold", 108, [
 +        (profile_register(4, 2, 2, (8, 2), 255), True),
@@ -262,11 +262,11 @@
 +    return [case]
 +
 +
-+CASES = (workload, omission, dense, framing, mixed, profile_pair, rounding, hold)
++CASES = (workload, omission, dense, framing, mixed, profile_pair, rate, rounding, hold)
  
  
  def write_readme(folder, summary):
-@@ -477,7 +507,8 @@
+@@ -491,7 +521,8 @@
                  counters = result.counters
                  print(f"{case.name:10} reports {len(result.reports):3} beats {len(case.beats):4} "
                        f"vectors {counters['vectors']:3} malformed {counters['malformed']} "
