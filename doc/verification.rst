@@ -374,10 +374,10 @@ is written to the same payload SRAM and holds the read of beat 5 back, so the
 walker either drops that read or is granted it in the first cycle of its
 drain. The test requires a held step to be followed by a step whose read was
 dropped, and in every held step the bad report alone must lose its vectors.
-On the patched RTL 13 of 16 steps held. A copy of the walker that leaves its
-drain once the bank writes end, without waiting for its reads, fails it at
-step 10 with four vector beats of the bad report sent, and passes every other
-run, ``hold_read_ahead`` included.
+On the patched RTL 7 of 16 steps held. A copy of the walker that ends its
+drain without waiting for its reads fails it in the first step, with four
+vector beats of the bad report sent in place of report 0's, and fails
+``hold_read_ahead`` too.
 
 ``hold_read_ahead`` names reports 2, 13 and 20 of the ``mixed`` case,
 ``hold_last_read`` reports 20, 17 and 0 of it, and ``hold_resume_meet``
@@ -395,11 +395,10 @@ into an XNOR (42 of the 48 changed registers differed).
 Not covered
 -----------
 
-Sign-off's ``rtl`` check of ECO B leaves 25 registers of the walker's
-coefficient addresses unjudged. They lie behind the step table that
-synthesis folds into a registered ROM, listed under ``[[retimed]]``, and
-they never changed in the check's random runs. ``equiv`` proves them against
-the resynthesized patched RTL, and the testbench checks them on the netlist.
+ECO B's configuration lists under ``[[retimed]]`` only the eight registers
+that the change places on spare flops. Its ``rtl`` check and the stand-in
+``make eco-b-rtl-names`` have not yet been run on a layout of the current
+RTL.
 
 The testbench checks the parity counter only as a lower bound, because the
 walker may read one payload word more than once. The flush outcome for a

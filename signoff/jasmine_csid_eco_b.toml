@@ -49,12 +49,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every register for its scan twin and stitches sixteen chains after placement"
 
-# the rtl check of this revision compares against an optimised read of the RTL, in which the walker's step table
-# has no registers of its own
-[[retimed]]
-registers = ["u_walker.rank_m1*", "u_walker.beams_code*"]
-reason = "synthesis folds the walker's step table, a case on rank_m1 and beams_code, into a ROM whose read port takes in those two registers, so the table's outputs beam_step and tap_step are registered in their place"
-
 # the rtl check pairs registers by instance name, which the spare flops that carry the change's new registers keep
 [[retimed]]
 registers = ["parity_hold", "u_status_cdc.u_hold_sync.first_stage", "hold_level", "u_ahb_regs.hold_seen", "u_ahb_regs.hold_status", "u_cfg_cdc.cmd_queue[2]", "u_cfg_cdc.cmd_carried[2]", "cmd_resume"]
