@@ -25,6 +25,9 @@ set lane {*csid_mac_lane*}
 setattr -set keep 1 $lane/w:*_pp_hi* $lane/w:*_pp_lo*
 setattr -set keep 1 $lane/w:*_pp_hi* $lane/w:*_pp_lo* %u %ci1 $lane/t:*dff* %i
 
+# the walker's job take keeps its net, which the parity hold of ECO B gates
+setattr -set keep 1 csid_walker/w:take_job
+
 # generic synthesis, flat
 synth -top $design -flatten -noabc -run coarse:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge

@@ -1,6 +1,6 @@
 # ECO B by hand where the change meets the walker's existing logic
-# The new registers' cones and the command sender's are copied from the patched netlist. The walker's job request
-# is gated at the readers that lead to walker registers, the hold is ORed into the D input of flushed, and the
+# The new registers' cones and the command sender's are copied from the patched netlist. The walker's job take
+# is gated on the net that synthesis keeps for it, the hold is ORed into the D input of flushed, and the
 # status bits, the resume's pending bit and the revision code are ORed into their read data bits, so none of the
 # walker's or the read multiplexer's existing logic is resynthesized.
 
@@ -62,81 +62,45 @@ proc reached {net} {
   return [lsort -unique $names]
 }
 
-proc walker_register {name} {
-  regexp {^(u_walker\.|job_pop$)} $name
-}
-
 set hold_name [lindex $added [lsearch -glob $added *parity_hold]]
 set hold_inverted [register_output $hold_name]
 set hold [gate INVx1 [list $hold_inverted]]
 
-# job request, gated for the walker's readers only; a reader whose logic also leads elsewhere stops the script
-set job_inverted [register_output job_valid]
-set job ""
-set job_inverter ""
-foreach iterm [$job_inverted getITerms] {
+# job take, gated: synthesis keeps the walker's take_job net, and every reader of it, the job queue of the parser
+# as well as the walker, takes the gated copy
+set take [$block findNet [db_name u_walker.take_job]]
+if {$take eq "NULL"} {
+  error "eco: no net u_walker.take_job in the database"
+}
+set take_readers {}
+foreach iterm [$take getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend take_readers $iterm
+  }
+}
+if {![llength $take_readers]} {
+  error "eco: u_walker.take_job has no reader"
+}
+set gated_take [gate AND2x2 [list $take $hold_inverted]]
+foreach iterm $take_readers {
   set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [is_inverter [[$inst getMaster] getName]]} {
-    set job [[$inst findITerm Y] getNet]
-    set job_inverter $inst
-    break
-  }
-}
-if {$job eq ""} {
-  set job [gate INVx1 [list $job_inverted]]
-}
-set walker_readers {}
-foreach {net polarity} [list $job 1 $job_inverted 0] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || $inst eq $job_inverter ||
-        [dict exists $created [$inst getName]]} {
-      continue
-    }
-    if {[is_state [$inst getMaster]]} {
-      set names [list [plain_name [$inst getName]]]
-    } else {
-      array unset reach_seen
-      set names [reached [[$inst getFirstOutput] getNet]]
-    }
-    set walker 0
-    foreach name $names {
-      incr walker [walker_register $name]
-    }
-    if {$walker == 0} {
-      continue
-    }
-    if {$walker != [llength $names]} {
-      error "eco: [$inst getName] reads job_valid for the walker and for [lsearch -inline -all -not -regexp $names\
-        {^(u_walker\.|job_pop$)}]"
-    }
-    lappend walker_readers $iterm $polarity
-    foreach name $names {
-      if {$name ni $changed} {
-        lappend changed $name
-      }
-      if {$name ni $rewired} {
-        lappend rewired $name
-      }
-    }
-  }
-}
-set gated_job ""
-set gated_job_inverted ""
-foreach {iterm polarity} $walker_readers {
-  if {$polarity} {
-    if {$gated_job eq ""} {
-      set gated_job [gate AND2x2 [list $job $hold_inverted]]
-    }
-    connect $iterm $gated_job
+  if {[is_state [$inst getMaster]]} {
+    set names [list [plain_name [$inst getName]]]
   } else {
-    if {$gated_job_inverted eq ""} {
-      set gated_job_inverted [gate OR2x2 [list $job_inverted $hold]]
+    array unset reach_seen
+    set names [reached [[$inst getFirstOutput] getNet]]
+  }
+  connect $iterm $gated_take
+  foreach name $names {
+    if {$name ni $changed} {
+      lappend changed $name
     }
-    connect $iterm $gated_job_inverted
+    if {$name ni $rewired} {
+      lappend rewired $name
+    }
   }
 }
-puts "eco: [expr {[llength $walker_readers] / 2}] walker readers of job_valid gated"
+puts "eco: [llength $take_readers] readers of the walker's job take gated"
 
 # the hold drops the report being walked: flushed is set while a hold starts or lasts
 set parity_event [gate NAND2x1 [list [register_output {ev_parity[0]}] [register_output {ev_parity[1]}]]]

@@ -4,7 +4,6 @@ new hold_level
 new u_ahb_regs.hold_seen
 new u_ahb_regs.hold_status
 changed u_walker.flushed
-changed job_pop
 port ahb_hrdata[9]
 port ahb_hrdata[10]
 new u_cfg_cdc.cmd_queue[2]
