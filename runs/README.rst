@@ -433,3 +433,31 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0 routing markers, database as with 8
      - –
      - spares.rst
+   * - walker at one chunk a cycle, first version (development build)
+     - placement
+     - −67.9
+     - −14,018
+     - +0.1
+     - –
+     - –
+     - 13,858
+     - walker.rst
+   * - walker with the pick stage and registered credit check (commit
+       6f6ee2d, islands before d7a2828)
+     - placement
+     - +5.5
+     - 0
+     - −0.1
+     - –
+     - –
+     - 13,788
+     - walker.rst
+   * - the same with the islands of commit d7a2828
+     - placement
+     - +3.6
+     - 0
+     - −0.1
+     - –
+     - –
+     - 13,822
+     - walker.rst

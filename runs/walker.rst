@@ -61,6 +61,30 @@ advance and the bank count to ``u_walker.need[1][2]``, by 56.4 ps into
 stage, the registered credit check and a registered copy of the strongest
 positions followed.
 
+.. list-table:: Placement of the new RTL (development builds, THREADS=4, after the stage's setup repair)
+   :header-rows: 1
+
+   * - Build
+     - WNS (ps)
+     - TNS (ps)
+     - Violating endpoints before repair
+     - Cell area (um²)
+   * - first version
+     - −67.9
+     - −14,018
+     - 908 (WNS −141.6 at ``u_walker.need[3][2]``)
+     - 13,858
+   * - pick stage and registered credit check (commit 6f6ee2d)
+     - +5.5
+     - 0
+     - 379 (WNS −44.5 at ``u_lane[2].u_mac_lane.term_im[24]``)
+     - 13,788
+   * - the same with the islands of commit d7a2828
+     - +3.6
+     - 0
+     - –
+     - 13,822
+
 Results
 -------
 
@@ -100,8 +124,9 @@ stands in signoff/pending as ``bench_lanes_rate_l6``. CI runs the run and
 accepts it only while it fails on that bound alone.
 
 The block grows by 752 registers, all in the walker. At the frozen outline
-the starting utilization rises from 45.97% to 47.66% (synthesis: 96,171
-cells against 91,975), outside the floorplan check's 46 ± 0.5% and the target check's
+the starting utilization rises from 45.97% to 47.54% (synthesis of commit
+889466f: 95,692 cells against 91,975; 47.66% and 96,171 cells before
+synthesis kept the ``take_job`` net), outside the floorplan check's 46 ± 0.5% and the target check's
 46 ± 1%. Both checks now report an item that signoff/pending lists under
 ``check_floorplan_NAME`` or ``check_targets_NAME`` as a miss, and fail on a
 listed item that is met. On the release 2.0 RTL, where the utilization is
