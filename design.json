@@ -49,7 +49,7 @@
       "+test=ahb",
       "+test=reset_clk,reset_hclk +seed=5,7",
       "+test=reset_both +seed=11",
-      "+test=flush +seed=13",
+      "+test=flush,flush_stall +seed=13",
       "+test=rate"
     ]
   },

@@ -483,3 +483,42 @@ complex spare stay tied, and a spare flop that ends a scan chain is never
 taken as a synchronizer's first stage (no spare flop ends a chain). Island
 sites are reserved before global placement, so that the placer does not push
 cells out of the worst setup and hold regions.
+
+Review of the walker at one chunk a cycle
+-----------------------------------------
+
+The walker whose running count takes one chunk a cycle, with the extraction
+behind it, a fill that waits for its writes while the next report is walked,
+and the next job taken in the cycle of the last read, was reviewed once
+against the specification and the RTL, by working cases through it and by
+comparing its chunk and fill streams with those of the walker before it.
+The finding is W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - ``vec_tready`` falls while a lane reads bank 3, so bank 3 takes no
+       write. A report then walked leaves six writes queued there, and a
+       flush drops it. The next report's first chunk goes into the same
+       coefficient slot while those writes are still queued, the crossbar
+       restarts bank 3's queue, credits are lost, and no fill comes again:
+       the block stops until ``rst_n``. A hold of ECO B drops a report the
+       same way.
+     - high
+     - fixed: a report's first chunk waits until every bank credit has
+       returned
+     - ``flush_stall``, which stops the port at each of the 60 cycles after
+       the first vector; it hung with the stop 2 cycles after it before the
+       fix
+
+Differential runs against the previous walker (1,000 random streams of 40
+reports, with the crossbar in 150 of them) gave the same chunk and fill
+streams, and random resets, holds of ECO B and level 0 to 3 reports showed no
+other fault.

@@ -267,7 +267,9 @@ on each ``bank_done``. Once a report's last read has returned, its payload
 slot is released and the next job is taken in the same cycle. Its fill
 parameters are held until all credits have returned, then ``fill_valid``
 rises, while the next report is read and walked. The next report's first
-chunk waits for that fill. The walker walks into the free coefficient slots
+chunk waits for that fill and for every credit, because the crossbar
+restarts its queues with a report's first chunk, and a report that a flush
+dropped has no fill to wait for its writes. The walker walks into the free coefficient slots
 in turn (0, 1, 2, 3). A report
 that is skipped, suppressed or has a framing error is read no further, gets
 no fill, and its payload slot is released once its packet has ended.

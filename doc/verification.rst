@@ -68,13 +68,19 @@ Runs
      - mixed
      - flush under traffic: cut reports deliver an exact prefix of their
        vectors, later reports are whole
+   * - ``flush_stall``
+     - mixed
+     - a flush behind a vector port stopped at each of the 60 cycles after
+       the first vector, with reports walked before and after the flush
+       while the port is stopped (W1)
    * - ``rate``
      - rate_l6, rate_l2
      - 184 one-vector reports of rank 1 back to back after both resets at
        their minimum lengths, at L = 6, Mv = 4 and at L = 2, Mv = 1; from
        the ninth vector on, one vector must leave every 240/LANES cycles
 
-``reset_clk`` and ``reset_hclk`` share one run of design.json, because the
+``reset_clk`` and ``reset_hclk`` share one run of design.json, and so do
+``flush`` and ``flush_stall``, because the
 sign-off takes at most twelve runs. A run can name several tests
 (``+test=reset_clk,reset_hclk +seed=5,7``), and each test after the first
 starts again from both resets.

@@ -512,8 +512,12 @@ module csid_walker (
   reg fill_seen;
   wire fill_settled = !fill_pending && !fill_valid && !fill_seen;
   // The credit check is registered from the positions of the cycle before,
-  // so a chunk is not emitted in the cycle after another.
-  wire emit = extract_state == E_EMIT && !flushed_now && credits_ready && !cw_valid && slot_free && fill_settled;
+  // so a chunk is not emitted in the cycle after another. A report's first
+  // chunk also waits for every queued write to be done, because the
+  // crossbar restarts its queues with it, and a report that a flush or a
+  // hold dropped can leave writes queued without a fill to wait for them.
+  wire emit = extract_state == E_EMIT && !flushed_now && credits_ready && !cw_valid && slot_free && fill_settled
+            && (extract_chunk != 4'd0 || credits_full);
   wire extract_free = extract_state == E_IDLE || emit;
   wire issue = state == S_WALK && !flushed_now && pick_valid && extract_free;
 

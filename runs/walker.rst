@@ -85,6 +85,28 @@ positions followed.
      - –
      - 13,822
 
+Review finding
+--------------
+
+A review of the change (doc/design_review.rst, W1) found that a report
+dropped by a flush, or by a hold of ECO B, could leave writes queued in a
+bank that a stopped lane held, and that the next report's first chunk then
+went into the same coefficient slot. The crossbar restarts its queues with a
+report's first chunk, so credits were lost and the block stopped. The
+release 2.0 walker waited for every credit before it took the next job. A
+report's first chunk now waits for every credit instead.
+
+The testbench's ``flush_stall`` stops the vector port at each of the 60
+cycles after the first vector, walks two reports, flushes and walks three
+more before the port restarts. Before the fix it failed::
+
+   BENCH FAIL [flush_stall] at 8348.088 ns: flush behind a vector port stopped 2 cycles after the first vector:
+   no handshake for 4000 cycles, 0 descriptors and 28 vectors outstanding, 0 beats queued west, pl_tvalid 0
+   pl_tready 1 dsc_tvalid 0 vec_tvalid 0
+
+and after it every run passes at 4 and 12 lanes, with the rate figures
+unchanged.
+
 Results
 -------
 

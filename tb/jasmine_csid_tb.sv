@@ -1496,6 +1496,38 @@ module jasmine_csid_tb #(parameter int LANES = 4);
     check_counters("flush");
   endtask
 
+  // A flush behind a vector port stopped while lanes read the beam banks, with later reports walked before the
+  // port restarts. A stopped lane holds the writes of the bank it reads, so the flushed report can leave writes
+  // queued; the stop is swept over the cycles after the first vector.
+  task automatic test_flush_stall();
+    int first = 2, held = 2, later = 3, limit;
+    for (int delay = 0; delay < 60; delay++) begin
+      if (delay > 0) restart();
+      load_case(0, "mixed");
+      power_up();
+      configure_profiles(0);
+      send_reports(0, 0, first);
+      limit = clk_edge + 5000;
+      while (vec_tvalid !== 1'b1 && clk_edge < limit) @(negedge clk);
+      if (vec_tvalid !== 1'b1) give_up("no vector before the port stops");
+      repeat (delay) @(negedge clk);
+      vec_ready_percent = 0;
+      vec_tready = 1'b0;
+      send_reports(0, first, held);
+      last_activity_edge = clk_edge;
+      while (!west_idle() && clk_edge - last_activity_edge < 200) @(negedge clk);
+      repeat (60) @(negedge clk);
+      issue_flush();
+      send_reports(0, first + held, later);
+      last_activity_edge = clk_edge;
+      while (!west_idle() && clk_edge - last_activity_edge < 400) @(negedge clk);
+      repeat (400) @(negedge clk);
+      vec_ready_percent = 100;
+      wait_for_drain($sformatf("flush behind a vector port stopped %0d cycles after the first vector", delay));
+      check_counters($sformatf("flush_stall, stop after %0d cycles", delay));
+    end
+  endtask
+
   task automatic test_reset_clk();
     logic [31:0] snapshot [5];
     logic [63:0] part1;
@@ -1847,6 +1879,7 @@ module jasmine_csid_tb #(parameter int LANES = 4);
       "reset_hclk": test_reset_hclk();
       "reset_both": test_reset_both();
       "flush": test_flush();
+      "flush_stall": test_flush_stall();
       "rate": test_rate();
       default: give_up($sformatf("unknown test %s", name));
     endcase

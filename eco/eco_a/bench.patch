@@ -91,8 +91,8 @@
      for (int n = 0; n < 4; n++)
        if (n != 2) ahb_expect(profile_address(n), 32'd0, "PROFILE after hresetn");
 @@ -1848,6 +1870,7 @@
-       "reset_both": test_reset_both();
        "flush": test_flush();
+       "flush_stall": test_flush_stall();
        "rate": test_rate();
 +      "rounding": test_rounding();
        default: give_up($sformatf("unknown test %s", name));
@@ -103,7 +103,7 @@
 @@ -50,7 +50,7 @@
        "+test=reset_clk,reset_hclk +seed=5,7",
        "+test=reset_both +seed=11",
-       "+test=flush +seed=13",
+       "+test=flush,flush_stall +seed=13",
 -      "+test=rate"
 +      "+test=rate,rounding"
      ]
