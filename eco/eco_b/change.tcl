@@ -66,12 +66,13 @@ set hold_name [lindex $added [lsearch -glob $added *parity_hold]]
 set hold_inverted [register_output $hold_name]
 set hold [gate INVx1 [list $hold_inverted]]
 
-# job take, gated: synthesis keeps the walker's take_job net, and every reader of it, the job queue of the parser
-# as well as the walker, takes the gated copy
+# job take, gated: synthesis keeps the walker's take_job net and the flow holds it as dont_touch, and every reader
+# of it, the job queue of the parser as well as the walker, takes the gated copy
 set take [$block findNet [db_name u_walker.take_job]]
 if {$take eq "NULL"} {
   error "eco: no net u_walker.take_job in the database"
 }
+$take setDoNotTouch 0
 set take_readers {}
 foreach iterm [$take getITerms] {
   if {[$iterm isInputSignal]} {
