@@ -154,3 +154,31 @@ synthesis kept the ``take_job`` net), outside the floorplan check's 46 ± 0.5% a
 listed item that is met. On the release 2.0 RTL, where the utilization is
 45.97%, the floorplan check failed with ``FAIL utilization 45.97%: met, but
 listed in signoff/pending``.
+
+Trials of the changes
+---------------------
+
+``make eco-trials`` on the clock tree database of a build of commit 889466f
+(the new walker before W1's fix, with ``take_job`` kept by synthesis):
+
+.. code-block:: text
+
+   eco: 60 cells, the incrementers ahead of the p adders of four lanes and the revision code
+   eco: 48 registers rewired, 0 gates reused, 0 dead gates recycled, 0 cells added, 0 removed
+   eco: 48 changed and 0 new registers and 2 ports agree with the netlist over 2048 random values
+   Error: eco_change.tcl, 682 eco: no net u_walker.take_job in the database
+
+ECO A took 114 spares (46 nor2, 20 inv1, 20 nand2, 20 xnor2, 8 xor2), as
+in release 2.0, with its endpoints at +122.6 ps of setup at SS and +30.0 ps
+of hold at FF on placement estimates. ECO B stopped: global placement had
+removed the second of the two buffers that synthesis put on ``take_job``,
+and the net's name with it. The floorplan now holds the net as dont_touch
+(commit 2d98f1c). ECO B's trial has not been run again.
+
+The same build placed worse than the development build: its placement
+repair ended at −55.1 ps and its clock tree at −66.1 ps at SS, both on
+``u_lane[0].u_mac_lane.term_re[24]``, a path of 26 cells through the lane's
+25-bit term sum with 54 ps of skew against it. The walker's paths were not
+among the worst. The lanes' term sums are the block's narrowest paths, and
+a change of one kept net in synthesis moved them by some 60 ps, so the next
+layout may need them mended.
