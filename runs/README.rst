@@ -461,3 +461,22 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - 13,822
      - walker.rst
+   * - walker at one chunk a cycle, development build of the base (RTL of
+       commit 6f6ee2d, flow of d7a2828)
+     - route and repair
+     - +6.0
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 routing markers
+     - –
+     - walker.rst
+   * - the same RTL with take_job kept by synthesis (commit 889466f)
+     - clock tree
+     - −66.1
+     - −225.9
+     - +8.9 (FF)
+     - –
+     - –
+     - –
+     - walker.rst

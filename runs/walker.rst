@@ -146,9 +146,9 @@ stands in signoff/pending as ``bench_lanes_rate_l6``. CI runs the run and
 accepts it only while it fails on that bound alone.
 
 The block grows by 752 registers, all in the walker. At the frozen outline
-the starting utilization rises from 45.97% to 47.54% (synthesis of commit
-889466f: 95,692 cells against 91,975; 47.66% and 96,171 cells before
-synthesis kept the ``take_job`` net), outside the floorplan check's 46 ± 0.5% and the target check's
+the starting utilization rises from 45.97% to 47.48% (synthesis of commit
+45607d4: 95,605 cells against 91,975; 47.66% and 96,171 cells at commit
+6f6ee2d, whose synthesis did not keep the ``take_job`` net), outside the floorplan check's 46 ± 0.5% and the target check's
 46 ± 1%. Both checks now report an item that signoff/pending lists under
 ``check_floorplan_NAME`` or ``check_targets_NAME`` as a miss, and fail on a
 listed item that is met. On the release 2.0 RTL, where the utilization is
@@ -182,3 +182,57 @@ repair ended at −55.1 ps and its clock tree at −66.1 ps at SS, both on
 among the worst. The lanes' term sums are the block's narrowest paths, and
 a change of one kept net in synthesis moved them by some 60 ps, so the next
 layout may need them mended.
+
+Development build of the base
+-----------------------------
+
+The base was laid out from commit d7a2828's flow and RTL (the walker of
+commit 6f6ee2d, before W1's fix and before synthesis kept ``take_job``) in a
+development build folder, with ``make signoff-base``. It reached the routed
+and repaired database; its sign-off had not ended when this record was
+written.
+
+.. list-table:: Flow reports, func mode unless named, SS setup and FF hold
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - global placement
+     - 1,212 s
+     - –
+     - –
+     - 207,936 supply pins, 0 off their nets
+   * - placement
+     - 431 s
+     - +3.6
+     - −0.1
+     - 100,634 cells, 4.6% SLVT
+   * - clock tree
+     - 691 s
+     - +2.3
+     - +9.0
+     - port registers −9.3 to +32.5 ps at SS
+   * - global route
+     - 2,314 s
+     - −20.4
+     - +13.7 (SS)
+     - 0 overflow, 756,376 um of wire
+   * - detailed route (14 threads)
+     - 6,265 s
+     - +6.0
+     - +3.0
+     - violations after each pass 30,150, 3,827, 2,799, 98, 17, 15, 15, 0;
+       peak memory 41.3 GB
+   * - repair on the routed database
+     - 1 s
+     - +6.0
+     - +3.0
+     - nothing to repair; shift +411.1 ps setup, +3.6 ps hold
+
+After the route, the port registers lay −8.1 to +11.6 ps (west) and −5.0
+to +32.9 ps (east) from the mean clk arrival at SS, the worst clock-pin slew
+at TT was 27.0 ps, and the p stage kept 170.4 ps of setup for ECO A. The
+layout holds 120,196 cells (fill and taps aside), 13.1% SLVT, at 55.0%.
