@@ -38,7 +38,7 @@ foreach y {14 40 66 92 118} {
   }
 }
 foreach y {12 22 32 42 52 62 72 82} {
-  foreach x {124 136 148 160} {
+  foreach x {124 136 148 160 172 184} {
     lappend islands [list arith p_stage "" $x $y]
   }
 }
@@ -48,6 +48,7 @@ foreach y {106 118} {
   }
 }
 lappend islands [list control register_file {hclk clk} 144 126]
+lappend islands [list control register_file {hclk clk} 72 114]
 foreach y {70 86 102} {
   foreach x {20 40 60 80} {
     lappend islands [list control walker clk $x $y]

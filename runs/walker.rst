@@ -232,6 +232,12 @@ written.
      - +3.0
      - nothing to repair; shift +411.1 ps setup, +3.6 ps hold
 
+.. image:: walker_layout.png
+   :width: 640
+
+The picture is drawn by flow/finish.tcl from the build's final database,
+with the walker (green) west of the beam banks.
+
 After the route, the port registers lay −8.1 to +11.6 ps (west) and −5.0
 to +32.9 ps (east) from the mean clk arrival at SS, the worst clock-pin slew
 at TT was 27.0 ps, and the p stage kept 170.4 ps of setup for ECO A. The
