@@ -242,3 +242,23 @@ After the route, the port registers lay −8.1 to +11.6 ps (west) and −5.0
 to +32.9 ps (east) from the mean clk arrival at SS, the worst clock-pin slew
 at TT was 27.0 ps, and the p stage kept 170.4 ps of setup for ECO A. The
 layout holds 120,196 cells (fill and taps aside), 13.1% SLVT, at 55.0%.
+
+The build's sign-off ran with the testbench and RTL of commit 7d4230d,
+which are newer than the build's netlist, and ended with ``SIGNOFF FAIL
+jasmine_csid (not signed off): 26 passed; failed: gatesim, rtl``. Every
+check of the layout passed: setup at SS, TT and FF of +6.0, +166.5 and
++244.9 ps (func) and +411.1, +558.8 and +640.1 ps (shift), hold of +19.9,
++9.3 and +3.0 ps, static IR drop 2.45%, 113.1 mW at TT on the workload, 0
+DRC markers, LVS, the grid and the slew, load and fanout limits. ``rtl``
+found 2,185 registers' next states different, as the netlist is of the
+walker before W1's fix. ``gatesim`` failed ``flush_stall`` for the same
+reason, and the rate run at the first clk edge with a descriptor
+(``descriptor 0xb28b65d5 left with no report outstanding`` at 0.444 ns),
+because the rate run's power-up holds ``rst_n`` without ``test_mode``, so
+the ports are unknown until the internal reset reaches them through its
+synchronizer, and the testbench judged handshakes from the first edge. The
+testbench now judges the ports from the end of the first reset. Run again
+on the same netlists with that testbench, ``gatesim`` passed 22 of 24, and
+only ``flush_stall`` still failed on both netlists, as it must on the walker
+before W1's fix.
+

@@ -493,7 +493,9 @@ module jasmine_csid_tb #(parameter int LANES = 4);
     end
 
     // descriptor port
-    if (dsc_tvalid === 1'b1 && dsc_tready) begin
+    // the ports are judged from the end of the first reset, since the internal reset reaches them only through
+    // its synchronizer
+    if (reset_done && dsc_tvalid === 1'b1 && dsc_tready) begin
       last_activity_edge = clk_edge;
       check_descriptor();
     end
@@ -505,7 +507,7 @@ module jasmine_csid_tb #(parameter int LANES = 4);
     if (dsc_waiting) last_dsc_stall_edge = clk_edge;
 
     // vector port
-    if (vec_tvalid === 1'b1 && vec_tready) begin
+    if (reset_done && vec_tvalid === 1'b1 && vec_tready) begin
       last_activity_edge = clk_edge;
       last_vector_edge = clk_edge;
       check_vector_beat();
