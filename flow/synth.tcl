@@ -28,7 +28,11 @@ setattr -set keep 1 $lane/w:*_pp_hi* $lane/w:*_pp_lo* %u %ci1 $lane/t:*dff* %i
 # the walker's job take keeps its net, which the parity hold of ECO B gates
 setattr -set keep 1 csid_walker/w:take_job
 
-# generic synthesis, flat
+# the lanes are mapped in an abc run of their own; one run over the flat block recovers area on every cone up to the
+# delay of its deepest one (1,022 ps in abc's model), which left the lanes' operand and term sums at -54 ps
+setattr -mod -set keep_hierarchy 1 csid_mac_lane
+
+# generic synthesis, flat but for the lanes
 synth -top $design -flatten -noabc -run coarse:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
@@ -55,6 +59,9 @@ foreach lib [liberty_files SS $mapped_flavours] {
   lappend liberty_args -liberty $lib
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $period_ps
+
+setattr -mod -unset keep_hierarchy *
+flatten
 
 splitnets
 opt_clean -purge
