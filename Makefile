@@ -127,6 +127,12 @@ signoff-base: backend
 signoff: backend
 	$(MAKE) -k -j 2 signoff-base eco-a-signoff eco-b-signoff
 
+# the synthesized netlist at SS with ideal clocks and no wires
+.PHONY: synth-timing
+synth-timing: $(B)/synth.v
+	sta -exit -no_init scripts/synth_timing.tcl > $(B)/synth_timing.log 2>&1 || { tail -5 $(B)/synth_timing.log; exit 1; }
+	grep -v -i 'warning' $(B)/synth_timing.log | sed -n '/^synth timing/,$$p'
+
 # the bench at another lane count, with the walker's chunk monitor
 BENCH_LANES ?= 12
 
