@@ -278,9 +278,7 @@ The omission level of a report that is not malformed follows from LEN:
      - all of part 2 omitted
 
 Levels 0 to 2 produce N3·v vectors. Level 3 produces a descriptor and no
-vectors. Part-2 bits beyond G0 + G1 + G2 are padding and are ignored. The
-descriptor leaves at most 7 cycles after the part-1 beat is accepted (see
-Latency).
+vectors. Part-2 bits beyond G0 + G1 + G2 are padding and are ignored.
 
 Part 2
 ------
@@ -501,8 +499,8 @@ bank's polarization in linear form (2048 or REF[r_l]):
      - B_re = BA >> 6, B_im = BB >> 6 (signed 16 bits)
 
 The partial products are registered under the names ``amp_pp_lo`` and
-``amp_pp_hi`` and added in the stage that registers p, which keeps 100 ps of
-setup slack at SS for the rounding change that is expected later.
+``amp_pp_hi`` and added in the stage that registers p, where ECO A inserts its
+rounding.
 
 Phase B forms the 32 weights. For port p in polarization g = ⌊p/16⌋:
 
@@ -650,17 +648,15 @@ block and the output register, so one cycle is held in hand.
 Sizing
 ------
 
-LANES is the sizing parameter, 4 to 12 with 240 mod LANES = 0. The first
-estimate of about 50,000 placed standard cells did not hold: trial synthesis
-with scan gave about 12,200 cells a lane (1,938 flops and eight 16 x 8
-multipliers) and 41,000 for the rest. LANES is therefore 4, the smallest
+LANES is the sizing parameter, 4 to 12 with 240 mod LANES = 0. With scan, a
+lane takes about 12,200 cells (1,938 flops and eight 16 x 8 multipliers) and
+the rest of the block about 41,000. LANES is therefore 4, the smallest
 allowed value, and a vector takes 60 cycles on the east port.
 
-The planned size is corrected to about 92,000 synthesized cells and about
-109,000 standard cells in the routed layout, where the clock tree, the port
-buffers and the timing repair add the difference (tap, fill and decap cells
-are not counted). The function is neither cut nor padded to approach the
-first estimate. The limits keep ``cells = 100000`` as the planned synthesized
+The planned size is about 92,000 synthesized cells and about 109,000 standard
+cells in the routed layout, where the clock tree, the port buffers and the
+timing repair add the difference (tap, fill and decap cells are not
+counted). The limits keep ``cells = 100000`` as the planned synthesized
 size, so sign-off's size check bounds synthesis at 150,000 cells. The layout
 count is reported by the project's own target check and is not judged
 against a ceiling.
@@ -672,12 +668,11 @@ cycle.
 Sizes and margins
 -----------------
 
-The outline was derived from the synthesized netlist at four lanes and was
-fixed at RTL freeze. Its standard cells take 12,520 um2 once every flop is
-swapped for its scan twin, the taps take 116 um2 and the sixteen macros
-2,554 um2 (four of 8.93 x 42.0 um and twelve of 14.63 x 6.0 um). At 46%
-starting utilization and two to one this gave the outline that the floorplan
-now takes as fixed:
+The outline is fixed. It is sized for 46% starting utilization at two to one
+from the synthesized netlist of four lanes at RTL freeze, whose standard
+cells take 12,520 um2 once every flop is swapped for its scan twin, with
+116 um2 of taps and 2,554 um2 for the sixteen macros (four of 8.93 x 42.0 um
+and twelve of 14.63 x 6.0 um):
 
 .. list-table::
    :header-rows: 1
@@ -693,8 +688,7 @@ now takes as fixed:
      - 33,592 um2
 
 The core is inset by 20 sites (1.08 um) east and west and by four rows
-(1.08 um) north and south. The starting utilization at RTL freeze was 45.97%.
-The lanes take two rows of two in the east half.
+(1.08 um) north and south. The lanes take two rows of two in the east half.
 
 The port budgets leave the block the rest of the period after the time
 outside and the 27 ps of setup uncertainty:
@@ -727,17 +721,10 @@ outside and the 27 ps of setup uncertainty:
      - 873 ps
      - address decode and the read-data multiplexer on hclk
 
-The descriptor takes six of its seven cycles. The parser sits behind the
-west pins and the descriptor queue behind the east pins, about 250 um apart,
-so one register stage of its own crosses the block. A repeated wire on M4
-and M5 covers 250 um in about 300 ps at SS, which fits one cycle with room
-for the queue's input logic.
-
-The stage that registers p adds the two partial products of the amplitude
-product. The rounding change expected later inserts one row ahead of that
-adder, a full adder at bit 10 and half adders above it, which costs one
-full-adder delay (about 40 to 60 ps at SS) and some re-placement. That stage
-therefore keeps 100 ps of setup slack at SS in the base revision.
+The parser sits behind the west pins and the descriptor queue behind the
+east pins, about 250 um apart, so one register stage of its own crosses the
+block. A repeated wire on M4 and M5 covers 250 um in about 300 ps at SS,
+which fits one cycle with room for the queue's input logic.
 
 Floorplan
 ---------
@@ -1086,20 +1073,16 @@ second bad report.
        from the first cycle. Software reads HOLD after STATUS bit 8 has
        fallen.
 
-ECO B adds eight flops and one crossing, while the requirements estimated two
-flops and no crossing. The flops are ``parity_hold`` in the clk domain, the
+ECO B adds eight flops and one crossing. The flops are ``parity_hold`` in the clk domain, the
 two stages of ``u_hold_sync``, ``hold_seen`` and ``hold_status`` in the
 register file, and for RESUME the third bits of ``cmd_queue`` and
 ``cmd_carried`` in the command sender and ``cmd_resume`` in the clk domain.
-No register of the base revision is renamed. The hold level has to reach the
-hclk domain because two fixes in the Jasmine-CSID design review, section
-Review of the engineering changes, depend on it. HOLD must be set once for
-each hold rather than by every status transfer that carries a parity count
-(E1), and it must be set again after ``hresetn`` alone while the walker stays
-held (E3). The new crossing carries a level, like the refresh request, and not
-a handshake, since HELD only follows the flag, HOLD acts on its rising edge
-and the resume queue only reads it. RESUME ends a hold without a flush (E5),
-and the ID register reads revision code 3 (E8).
+No register of the base revision is renamed. The hold level reaches the hclk
+domain so that HOLD is set once for each hold, not by every status transfer
+that carries a parity count, and is set again after ``hresetn`` alone while
+the walker stays held. The new crossing carries a level, like the refresh
+request, and not a handshake, since HELD only follows the flag, HOLD acts on
+its rising edge and the resume queue only reads it.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -1294,10 +1277,10 @@ to the centre of the nearest spare of each listed type:
 Sizing
 ~~~~~~
 
-The mix and the density by region follow from mapping both changes, as
-released in 1.1, onto the island types, with twice the need as the supply of
-each type in the region where the change takes it. The mapping of the
-candidate base before routing took these spares (runs/spares.rst):
+The mix and the density by region follow from mapping both changes onto the
+island types, with twice the need as the supply of each type in the region
+where the change takes it. Mapped onto a placed base before routing, the
+changes take these spares (runs/spares.rst):
 
 .. list-table::
    :header-rows: 1
@@ -1382,20 +1365,18 @@ candidate base before routing took these spares (runs/spares.rst):
      - 90, 90, 90
 
 ECO B's and, or and and-or gates each end in an inverter once rebuilt from
-NAND2 and NOR2, so the register file takes 36 inv1. The first candidate
-base gave its control islands six inv1 each, 48 at the register file, 1.33
-times the need; the islands now hold nine each, 72 at the register file,
-twice the need. ECO A and ECO B together take 218 of the 1,993 spares. A
-later change of unknown content has every type left in every region, at
-least 36 inv1 and 33 nand2 within the register file's islands, 32 inv1 and
-57 nand2 beside the p stages, 10 hclk flops, and the lattice's mix within
-45 um of every point of the core.
+NAND2 and NOR2, so the register file takes 36 inv1, and its control islands
+hold nine inv1 each, 72 in all, twice the need. ECO A and ECO B together
+take 218 of the 1,993 spares. A later change of unknown content has every
+type left in every region, at least 36 inv1 and 33 nand2 within the register
+file's islands, 32 inv1 and 57 nand2 beside the p stages, 10 hclk flops, and
+the lattice's mix within 45 um of every point of the core.
 
 A change by spares
 ~~~~~~~~~~~~~~~~~~
 
-A change is its release 1.1 gate-level recipe (for ECO A the incrementer on
-``amp_pp_lo`` ahead of the frozen adder and the revision code, for ECO B the
+A change is its gate-level recipe (for ECO A the incrementer on ``amp_pp_lo``
+ahead of the frozen adder and the revision code, for ECO B the
 gates placed ahead of existing logic and the cones of its new registers
 copied from the resynthesized patched netlist), moved onto the island types.
 A gate of another type is rebuilt from island gates:
@@ -1466,17 +1447,13 @@ it later, so it closes with room for both:
   adder's bits 10 to 17, with the nearest spares within 12 um of the p
   stage. At SS a ``NAND2x1`` switches in 10 to 25 ps into 0.7 to 2.9 fF (the
   kit's Liberty), so the row with its wires needs up to about 150 ps. The p
-  stage therefore keeps at least 150 ps of setup slack at SS in the base. On
-  the candidate base the stage read 163.8 ps after the clock tree, and
-  150.9 ps at the endpoints with the trial ECO A in place.
+  stage therefore keeps at least 150 ps of setup slack at SS in the base.
 - Hold at ECO B's endpoints. A spare ``HB4xp67`` adds 29 to 35 ps at FF
   and 50 to 63 ps at SS into loads up to 1.4 fF, and a change can take one
-  for each endpoint short of hold. The trial ECO B read +29.3 ps of hold at
-  its endpoints before routing and needed no delay cell.
+  for each endpoint short of hold.
 - Static drop. Each rail reads at most 2.8% in the base, so that both
   changes, whose spares switch a few hundred gates of the 110,000, stay under
   the 3% limit. The ground grid gains a second M6 strap in each 2.5 um pitch
   over the south 40 um of the core and two M7 straps in each 5 um pitch over
-  the bank column (x from 88 to 143 um). On release 1.1's placement and
-  power this took the worst VSS drop, at the south end of the bank column,
-  from 2.96% to 2.45%, with VDD unchanged at 2.12%.
+  the bank column (x from 88 to 143 um). With them the worst drop is 2.45%
+  on VSS, at the south end of the bank column, and 2.12% on VDD.

@@ -102,15 +102,16 @@ only the ports. scripts/bench_lanes.sh (``make bench-lanes``, 12 lanes by
 default) builds it with ``-DWHITE_BOX`` at another LANES and runs the given
 runs, or all of design.json. In that build a monitor also watches the
 walker's running count and fails a run in which a chunk of a report is
-taken more than one cycle after the chunk before it. It printed ``walker
-count took chunk 1 4 cycles after chunk 0`` on the walker of release 2.0.
+taken more than one cycle after the chunk before it. It was seen to fail on
+the walker of release 2.0 (``walker count took chunk 1 4 cycles after chunk
+0``).
 
 CI runs every run of design.json at 12 lanes, with the rate run split by
 case. ``rate_l2`` passes with 3,500 cycles. ``rate_l6`` misses with 4,860
 cycles against 3,500 and is listed in signoff/pending, so CI accepts it only
 while it fails on that bound and on nothing else (runs/walker.rst).
 
-.. list-table:: Base revision, release 1.0 run (commit 82d835c)
+.. list-table:: Coverage and mutants of the base revision (commit 82d835c)
    :header-rows: 1
 
    * - Check
@@ -129,10 +130,10 @@ while it fails on that bound and on nothing else (runs/walker.rst).
      - 70%
      - 90.0% (18 of 20)
 
-Three mutants of that run's draw survived. By the reasoning in the table,
-each changes no port in any zero-delay simulation, so no test of the RTL
-can catch it; this is argued from the RTL, not proved by a tool. A fourth, listed
-last, survived in an earlier draw and is not in the current one.
+Three mutants of that draw survive. By the reasoning in the table, each
+changes no port in any zero-delay simulation, so no test of the RTL can catch
+it. This is argued from the RTL, not proved by a tool. The fourth, listed
+last, is outside the current draw and would survive for the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -151,15 +152,14 @@ last, survived in an earlier draw and is not in the current one.
        control)
      - the first write of every report restarts ``tap_head`` before any pop
        uses it, so the reset is redundant
-   * - ``|cmd_queue`` stuck at 1 in the command sender (earlier draw)
+   * - ``|cmd_queue`` stuck at 1 in the command sender (outside the current
+       draw)
      - the sender then runs empty handshakes that carry no command, which
        delay a later command by a few cycles and change nothing else
 
-The mutation check reads the RTL through yosys-slang, which lost writes
-through part-selects with a variable base in two places (the walker's
-per-layer header fields and the egress order queue). Both were rewritten
-with constant indices, and the simulation of the flattened design now
-agrees with the RTL.
+The mutation check reads the RTL through yosys-slang, which loses writes
+through part-selects with a variable base, so the walker's per-layer header
+fields and the egress order queue are written with constant indices.
 
 Own checks
 ----------
@@ -267,7 +267,7 @@ meeting, the clock cycles in which it occurred and the runs that made them.
 It fails when a monitor's line is not found in the RTL (seen with a copy of
 the walker whose hold condition was written differently), when the build
 fails, or when a run does not pass. With ``hold_reset_meet`` in the runs it
-gave:
+prints:
 
 .. code-block:: text
 
@@ -362,9 +362,9 @@ the test requires:
 - CTRL at 0, and a clean report walked whole without a resume once the
   profiles are committed again
 
-HOLD was set in the first cycle in 9 of the 14 steps with two hclk cycles of
+HOLD is set in the first cycle in 9 of the 14 steps with two hclk cycles of
 ``hresetn`` and in 8 of the 18 with three, and the refresh request then
-cleared it. The request rose two hclk cycles after the set at the nearest,
+clears it. The request rises two hclk cycles after the set at the nearest,
 so ``make eco-b-meets`` counts no meeting. The test fails on a copy of the
 register file without the refresh clear, at the first step that sets HOLD.
 A copy in which a clear wins over a set in the same cycle passes it, because
@@ -380,7 +380,7 @@ is written to the same payload SRAM and holds the read of beat 5 back, so the
 walker either drops that read or is granted it in the first cycle of its
 drain. The test requires a held step to be followed by a step whose read was
 dropped, and in every held step the bad report alone must lose its vectors.
-On the patched RTL 7 of 16 steps held. A copy of the walker that ends its
+On the patched RTL 7 of the 16 steps hold. A copy of the walker that ends its
 drain without waiting for its reads fails it in the first step, with four
 vector beats of the bad report sent in place of report 0's, and fails
 ``hold_read_ahead`` too.

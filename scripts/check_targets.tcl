@@ -135,7 +135,7 @@ if {![file readable $design_db] || [catch {read_db $design_db}]} {
       incr slvt
     }
   }
-  # the layout count is reported against the corrected planned size of about 109,000, not judged
+  # the layout count is reported against the planned size of about 109,000, not judged
   figure cells $cells
   verdict cells_placed [expr {$cells > 0 && $unplaced == 0}] "$unplaced of $cells standard cells not placed"
 
