@@ -33,6 +33,57 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# registers left on branch nets
+# the tree builder hangs a cluster of one register on the branch above without a leaf buffer, up to 35 um from the
+# branch's driver, where its clock pin saw 65 ps of slew at TT; such a register moves to the nearest leaf buffer
+# of the same branch
+set moved 0
+foreach net [$block getNets] {
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } elseif {$master eq "${clock_buffer}" && [string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  if {![llength $registers] || ![llength $leaves]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach buffer $leaves {
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $buffer
+        set nearest_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts "cts: [[$iterm getInst] getName] moved from branch [$net getName] to [$nearest getName]"
+    incr moved
+  }
+}
+puts "cts: $moved registers moved from branch nets to leaf buffers"
+
 # srams onto the register tree
 # each sram gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the ungated leaf buffer
 # nearest to the pin; hung straight on a leaf net, the far srams saw 80 ps of clock slew at TT
@@ -230,6 +281,73 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "cts: balancing round $round, $added buffers kept, $reverted steps taken back"
 }
+# late port registers under clock gates
+# a gated subtree is a level deeper than the leaves around it, and a buffer of its own cannot climb above the gate,
+# so a gate with late port registers below it is fed from one buffer further up; the move is kept only where every
+# such register comes nearer the mean
+set gates {}
+dict for {inst entry} $offsets {
+  lassign $entry offset side pin
+  if {$offset <= $band} {
+    continue
+  }
+  set net [[[$block findInst $inst] findITerm CLK] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict lappend gates [$driver getName] $inst
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set gate_moves {}
+dict for {gate registers} $gates {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set before_offset [tcl::mathfunc::max {*}[lmap register $registers {lindex [dict get $offsets $register] 0}]]
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  dict set gate_moves $gate [list $net $before_offset]
+}
+set kept 0
+if {[dict size $gate_moves]} {
+  estimate_parasitics -placement
+  set offsets [port_register_offsets $sides clk]
+  set reverted 0
+  dict for {gate move} $gate_moves {
+    lassign $move net before_offset
+    set after_offset [tcl::mathfunc::max {*}[lmap register [dict get $gates $gate] \
+      {expr {abs([lindex [dict get $offsets $register] 0])}}]]
+    if {$after_offset < $before_offset} {
+      puts [format "cts: clock gate %s fed one buffer up, its port registers %+.1f ps at most, %+.1f before" \
+        $gate $after_offset $before_offset]
+      incr kept
+      continue
+    }
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr reverted
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $sides clk]
+  }
+}
+puts "cts: [dict size $gate_moves] clock gates with late port registers fed one buffer up, $kept kept"
+
 file mkdir $build/reports
 set channel [open $build/reports/cts_port_registers.txt w]
 foreach line [port_offset_lines $offsets] {
