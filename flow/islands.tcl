@@ -37,7 +37,7 @@ foreach y {14 40 66 92 118} {
     lappend islands [list logic core clk $x $y]
   }
 }
-foreach y {12 22 32 42 52 62 72 82} {
+foreach y {12 22 32 42 52 62 72 82 92} {
   foreach x {124 136 148 160 172 184} {
     lappend islands [list arith p_stage "" $x $y]
   }
