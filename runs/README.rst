@@ -480,3 +480,31 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - –
      - walker.rst
+   * - lanes mapped in an abc run of their own (commit 5c98888),
+       synthesized netlist with ideal clocks and no wires
+     - synthesis
+     - +118.8 (−54.1 before)
+     - 0 (−1,903 before)
+     - –
+     - –
+     - –
+     - 14,848
+     - lane_mapping.rst
+   * - first release run of the new walker (commit 5c98888), base
+     - route and repair
+     - +18.1
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 routing markers; SIGNOFF FAIL (rtl, clocks)
+     - 15,767
+     - relayout.rst
+   * - the same run's placement with the clock tree fixes
+     - clock tree
+     - +10.6
+     - 0
+     - +9.0 (FF)
+     - –
+     - –
+     - –
+     - relayout.rst

@@ -1,0 +1,137 @@
+Layout of the new walker: first release run
+===========================================
+
+``make signoff`` ran on a clean clone of commit 5c98888 (the walker at one
+chunk a cycle, the lanes mapped in an abc run of their own), from an empty
+build folder, without the locked limits beside it, so ``lock`` was not
+applicable. It built the base and ECO A and stopped ECO B at its change.
+No revision is signed off.
+
+.. list-table:: Base, flow reports (func, SS setup, FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - synthesis
+     - 191 s
+     - –
+     - –
+     - 98,413 cells, 14,847.6 um²
+   * - floorplan and spares
+     - 116 s
+     - –
+     - –
+     - 48.30% without the spares, 49.27% with them
+   * - global placement
+     - 1,496 s
+     - –
+     - –
+     - 207,812 supply pins, 0 off their nets
+   * - placement
+     - 350 s
+     - +9.0
+     - −0.2
+     - –
+   * - clock tree
+     - 705 s
+     - +10.6
+     - +9.0
+     - east port registers −4.3 to +42.0 ps at SS, clock pin slew 65.3 ps at TT
+   * - global route
+     - 3,666 s
+     - +2.2
+     - +14.4 (SS)
+     - 0 overflow
+   * - detailed route (14 threads)
+     - 5,660 s
+     - +18.1
+     - +5.4
+     - 0 violations after eight passes, nothing for the mend stage
+   * - repair on the routed database
+     - 1 s
+     - +18.1
+     - +5.4
+     - nothing to repair
+
+.. image:: relayout.png
+   :width: 640
+
+The picture is drawn by flow/finish.tcl from the base's final database.
+
+The base's sign-off ended with ``SIGNOFF FAIL jasmine_csid (not signed off):
+25 passed; failed: rtl, clocks``. Timing passed at every corner (setup
++18.1 ps, hold +5.4 ps), and so did IR drop, power (112.5 mW at TT on the
+workload), DRC, LVS, routing, the grid, equivalence and the netlist
+simulation (24 of 24). The failures:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 904 s
+           fail slew/func/TT: 69.023 ps (at most 60), u_lane[2].u_mac_lane.amp_pp_lo[5]/CLK; 1 of 14864 pins over
+   FAIL  rtl          4 of 6 items passed, 1019 s
+           fail registers: 2019 of 14770 registers' next states differ from the RTL: u_remap_xbar.rank_m1, bw_addr[0], ...
+           note: 56 registers of the RTL have no partner: u_part1_parser.write_pointer[1], u_part1_parser.write_pointer[0], ...
+           note: 53 registers of the final netlist have no partner: _136579_, _136580_, ...
+
+The own checks on the final database: scan shift and the four-state run
+passed, the target check passed with the utilization as a listed miss, and
+the floorplan check failed ``spare_reach``, since lane 2's p stage was
+placed up to y = 98 um, north of the arith islands, 13.0 to 14.2 um from
+the nearest xnor2, nand2, nor2 and inv1 spares (12 um allowed).
+
+ECO A took its spares and routed in 2,603 s. Its sign-off failed only
+``clocks``, on the same pin (66.1 ps), and its ``rtl`` passed 7 of 7 on the
+same cells with the patched RTL. The cause of the base's ``rtl`` failure
+has not been found: the unpaired RTL registers exist under their names in
+the final netlist.
+
+ECO B's change stopped before any edit:
+
+.. code-block:: text
+
+   eco: 15 registers rewired, 17 gates reused, 7 dead gates recycled, 0 cells added, 0 removed
+   Error: eco_change.tcl, 1173 eco: 8 registers or ports take another function than in the netlist:
+   u_walker.dropped {u_walker.group1_fields[6]} {u_walker.bitmap1_offset[7]} ... {pr_slot[0]}
+
+The gating of ``take_job`` reaches registers that the recipe does not yet
+list as changed, so the random comparison with the patched netlist fails.
+
+Causes and fixes
+----------------
+
+The clock pin slew comes from a cluster of one register that the tree
+builder left without a leaf buffer, hung on a branch net 34 um from its
+driver with twelve leaf buffers. flow/cts.tcl now moves every register
+found on a branch net to the nearest leaf buffer of the same branch.
+
+The late east port registers are the descriptor queue's entries and output
+registers, under clock gates whose subtrees are a level deeper than the
+leaves around them. The balancing cannot climb above a gate, so
+flow/cts.tcl now feeds such a gate from one buffer further up and keeps the
+move only where its port registers come nearer the mean.
+
+Both were run again on this run's placement (clock tree only):
+
+.. code-block:: text
+
+   cts: u_lane\[2\].u_mac_lane.amp_pp_lo\[5\] moved from branch clknet_2_0_0_u_lane\[2\].u_mac_lane.lane_clk to clkbuf_leaf_47_u_lane\[2\].u_mac_lane.lane_clk
+   cts: clock gate u_desc_pipe.queue\[0\].u_entry_gate.u_icg fed one buffer up, its port registers +20.5 ps at most, +40.9 before
+   cts: clock gate u_desc_pipe.queue\[1\].u_entry_gate.u_icg fed one buffer up, its port registers +19.4 ps at most, +42.1 before
+   cts: clock gate u_desc_pipe.queue\[2\].u_entry_gate.u_icg fed one buffer up, its port registers +17.6 ps at most, +41.1 before
+   cts: port registers after balancing, east 385 registers, lowest -4.4 ps, highest +38.8 ps
+
+The clock tree then closed at +10.6 ps setup and +9.0 ps hold, as before,
+and the worst clock pin slew at TT fell from 65.3 ps to 29.0 ps (36.4 ps at
+SS).
+The east side still reaches +38.8 ps at ``u_egress.output_valid``, an
+ungated register, against the 30 ps of the integration notes (the sign-off
+allows 44.4 ps).
+
+flow/islands.tcl gains a row of six arith islands at y = 92 um beside the
+lanes' p stages (124 islands, 338.1 um², 1.01% of the core). On the run's
+netlist, global placement then put every p-stage register within 8.5 um of
+each listed spare type, and the floorplan check passed 14 items with the
+utilization as its one listed miss.
