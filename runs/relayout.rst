@@ -84,9 +84,15 @@ the nearest xnor2, nand2, nor2 and inv1 spares (12 um allowed).
 
 ECO A took its spares and routed in 2,603 s. Its sign-off failed only
 ``clocks``, on the same pin (66.1 ps), and its ``rtl`` passed 7 of 7 on the
-same cells with the patched RTL. The cause of the base's ``rtl`` failure
-has not been found: the unpaired RTL registers exist under their names in
-the final netlist.
+same cells with the patched RTL.
+
+The cause of the base's ``rtl`` failure has not been found. Run again
+alone on the same database (``signoff run --only rtl``, 671 s), it gave the
+same result. Its points.txt lists one register that differs
+(``u_remap_xbar.rank_m1``), 2,018 that it could not match, and the same
+names, among them ``u_part1_parser.write_pointer[0]`` to ``[2]``, once as
+only in the RTL and once as only in the final netlist, although the final
+netlist holds those registers under exactly those names.
 
 ECO B's change stopped before any edit:
 
