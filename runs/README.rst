@@ -508,3 +508,13 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - –
      - relayout.rst
+   * - second release run of the new walker (commit 2f0c1b7), stopped at
+       global route
+     - clock tree
+     - +15.4
+     - 0
+     - +9.5 (FF)
+     - –
+     - –
+     - –
+     - relayout.rst

@@ -141,3 +141,31 @@ lanes' p stages (124 islands, 338.1 um², 1.01% of the core). On the run's
 netlist, global placement then put every p-stage register within 8.5 um of
 each listed spare type, and the floorplan check passed 14 items with the
 utilization as its one listed miss.
+
+Second run, to the clock tree
+-----------------------------
+
+``make signoff`` on a clean clone of commit 2f0c1b7, with both fixes, was
+stopped at the start of global route. Its clock tree:
+
+.. list-table:: Clock tree, second run (func)
+   :header-rows: 1
+
+   * - Figure
+     - First run (5c98888)
+     - Second run (2f0c1b7)
+   * - setup WNS at SS, hold WNS at FF (ps)
+     - +10.6, +9.0
+     - +15.4, +9.5
+   * - east port registers against the mean clk arrival at SS (ps)
+     - −4.3 to +42.0
+     - −5.0 to +34.2
+   * - worst clock pin slew at TT (ps)
+     - 65.3
+     - 23.8
+   * - p-stage setup reserve at SS (ps)
+     - 150.8
+     - 160.8
+
+Its placement closed at +8.9 ps setup and +0.1 ps hold. The east port
+registers still exceed the 30 ps of the integration notes by 4.2 ps.
