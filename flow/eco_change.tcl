@@ -380,8 +380,9 @@ if {$stage eq "report"} {
   exit
 }
 
-# changed and new registers
+# changed and new registers; a recipe lists in changed_gates the clock gates whose enable it changes
 set changed {}
+set changed_gates {}
 set added {}
 set ports {}
 set channel [open $::env(ECO_REGISTERS)]
@@ -1162,6 +1163,15 @@ foreach name [concat $changed $added] {
     lappend differing $name
   }
 }
+foreach name $changed_gates {
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+    error "eco: $name is not a clock gate of the database"
+  }
+  if {[database_value [[$inst findITerm ENA] getNet]] != [netlist_value [netlist_pin $name ENA]]} {
+    lappend differing $name
+  }
+}
 foreach name $ports {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [database_value [$bterm getNet]] != [netlist_value $name]} {
@@ -1171,8 +1181,8 @@ foreach name $ports {
 if {[llength $differing]} {
   error "eco: [llength $differing] registers or ports take another function than in the netlist: [lrange $differing 0 9]"
 }
-puts "eco: [llength $changed] changed and [llength $added] new registers and [llength $ports] ports agree with the\
-  netlist over $width random values"
+puts "eco: [llength $changed] changed and [llength $added] new registers, [llength $changed_gates] clock gates and\
+  [llength $ports] ports agree with the netlist over $width random values"
 
 # new registers join the nearest leaf of their clock's tree and go into the scan chain in front of the
 # nearest scan flop on that leaf, so that no register of another clock sits between them

@@ -11,13 +11,6 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The walker's job take stays one named net through every repair, because ECO B gates it there.
-set take_job [$block findNet u_walker.take_job]
-if {$take_job eq "NULL"} {
-  error "floorplan: no net u_walker.take_job in the netlist"
-}
-$take_job setDoNotTouch 1
-
 # scan flops
 set scan_enable [[$block findBTerm scan_en] getNet]
 puts "scan: [swap_scan_flops $block $scan_enable] registers swapped for SDFH"

@@ -32,13 +32,27 @@ setattr -set keep 1 csid_walker/w:take_job
 # delay of its deepest one (1,022 ps in abc's model), which left the lanes' operand and term sums at -54 ps
 setattr -mod -set keep_hierarchy 1 csid_mac_lane
 
-# generic synthesis, flat but for the lanes
-synth -top $design -flatten -noabc -run coarse:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# generic synthesis, flat but for the lanes; the state machines keep the RTL's encoding, so that every register
+# keeps its name and its meaning
+synth -top $design -flatten -nofsm -nordff -noabc -run coarse:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
+
+# the gate that drives the walker's job take goes into a module of its own, so that abc cannot copy its function into
+# the readers and every reader takes the one net that ECO B gates
+select -set take_driver w:u_walker.take_job %ci1 c:* %i
+if {[llength [split [string trim [tee -q -s result.string select -list @take_driver]] \n]] != 1} {
+  error "synth: the walker's job take has not one driver"
+}
+submod -name take_job_cut @take_driver
+setattr -mod -set keep_hierarchy 1 take_job_cut
 
 # registers named after their outputs
 yosys rename -wire -move-to-cell t:\$_*DFF*
 techmap -map $platform/yoSys/cells_latch_L.v
+
+# a clock gate in place of the hold multiplexers of each group of eight or more registers that share a clock and an
+# enable; flow/clock_gates.py names the gates and connects their test enable once the netlist is written
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 8
 
 set dont_use_args {}
 foreach cell $dont_use {
@@ -48,7 +62,8 @@ dfflibmap -liberty [lindex [liberty_files SS L] end] {*}$dont_use_args
 opt
 setundef -zero
 
-# mapping for delay, lvt first with slvt beside it
+# mapping for delay, lvt first with slvt beside it; abc buffers the lanes' datapath, and placement buffers the rest of
+# the block, whose nets reach across the die
 set abc_constraints $build/abc.constr
 set constraints [open $abc_constraints w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -58,7 +73,19 @@ set liberty_args {}
 foreach lib [liberty_files SS $mapped_flavours] {
   lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $period_ps
+set speed [open $::env(FLOW_HOME)/scripts/abc_speed.script]
+set speed_script [read $speed]
+close $speed
+if {![regsub -line {^buffer -c\n} $speed_script {} unbuffered_script]} {
+  error "synth: abc_speed.script has no buffer step"
+}
+set unbuffered $build/abc_unbuffered.script
+set script [open $unbuffered w]
+puts -nonewline $script $unbuffered_script
+close $script
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints \
+  -D $period_ps csid_mac_lane
+abc -script $unbuffered {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $period_ps $design take_job_cut
 
 setattr -mod -unset keep_hierarchy *
 flatten
@@ -83,7 +110,13 @@ foreach line [split [tee -q -s result.string select -list c:*] \n] {
     lappend cell_names $name
   }
 }
+# the gate that drives the walker's job take has a name that the flow holds and ECO B finds
+set take_gate [split [string trim [tee -q -s result.string select -list w:u_walker.take_job %ci1 c:* %i]] \n]
+if {[llength $take_gate] != 1 || ![regexp "^$design/(.+)\$" [lindex $take_gate 0] -> take_gate]} {
+  error "synth: the walker's job take has not one driver after mapping"
+}
 yosys cd $design
+yosys rename $take_gate u_walker.take_job_gate
 set renamed 0
 foreach cell $cell_names {
   regsub {\[[0-9]+\]$} $cell {} base
@@ -127,3 +160,4 @@ puts $report [format "area_um2 %.1f" $area]
 close $report
 
 write_verilog -noexpr -noattr -nohex -nodec $netlist
+exec python3 [file join [file dirname [info script]] clock_gates.py] $netlist >@ stdout

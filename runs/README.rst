@@ -518,3 +518,13 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - –
      - relayout.rst
+   * - synthesis with clock gates, no merged read ports, the lanes alone
+       buffered by abc
+     - placement
+     - +5.6
+     - 0
+     - −1.0
+     - –
+     - –
+     - 12,834 at the floorplan
+     - synthesis.rst

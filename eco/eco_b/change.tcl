@@ -66,13 +66,14 @@ set hold_name [lindex $added [lsearch -glob $added *parity_hold]]
 set hold_inverted [register_output $hold_name]
 set hold [gate INVx1 [list $hold_inverted]]
 
-# job take, gated: synthesis keeps the walker's take_job net and the flow holds it as dont_touch, and every reader
-# of it, the job queue of the parser as well as the walker, takes the gated copy
-set take [$block findNet [db_name u_walker.take_job]]
-if {$take eq "NULL"} {
-  error "eco: no net u_walker.take_job in the database"
+# job take, gated: synthesis maps the gate that drives the walker's take_job in a module of its own, so that every
+# reader takes its output, and the flow holds that gate as dont_touch; every reader of its output net, the buffers
+# of the net as well as the parser's job queue and the walker, takes the gated copy
+set take_gate [$block findInst [db_name u_walker.take_job_gate]]
+if {$take_gate eq "NULL"} {
+  error "eco: no gate u_walker.take_job_gate in the database"
 }
-$take setDoNotTouch 0
+set take [[$take_gate getFirstOutput] getNet]
 set take_readers {}
 foreach iterm [$take getITerms] {
   if {[$iterm isInputSignal]} {
@@ -93,6 +94,13 @@ foreach iterm $take_readers {
   }
   connect $iterm $gated_take
   foreach name $names {
+    set reader [$block findInst [db_name $name]]
+    if {$reader ne "NULL" && [string match ICG* [[$reader getMaster] getName]]} {
+      if {$name ni $changed_gates} {
+        lappend changed_gates $name
+      }
+      continue
+    }
     if {$name ni $changed} {
       lappend changed $name
     }
