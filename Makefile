@@ -37,7 +37,7 @@ spares: $(B)/3_spares.odb
 global-place: $(B)/3_gpl.odb
 place: $(B)/4_place.odb
 
-$(B)/synth.inputs: $(SOURCES) flow/synth.tcl flow/clock_gates.py $(SETTINGS) FORCE
+$(B)/synth.inputs: $(SOURCES) flow/synth.tcl $(SETTINGS) FORCE
 	$(stamp)
 
 $(B)/synth.v: $(B)/synth.inputs

@@ -17,8 +17,7 @@ In ``test_mode`` it gives ``~rst_n`` directly. The hclk domain uses
 ``clk_reset`` or not at all. ``csid_sync`` is a two-stage synchronizer with no
 reset. ``csid_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` (ports ``clk``,
 ``enable``, ``test_enable``, ``gated_clk``), and its test enable is
-``test_mode | scan_en``. Synthesis gates every other group of eight or more
-registers that share a clock and an enable in the same way. The SRAM wrappers ``csid_sram_256x34`` and
+``test_mode | scan_en``. The SRAM wrappers ``csid_sram_256x34`` and
 ``csid_sram_64x28`` pass ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
 ``rdata`` to the macro. The SRAM model drives X on its output in a cycle with
 ``ce`` low, so read data are always captured in the cycle after the read and

@@ -45,10 +45,8 @@ The ``func`` mode runs both clocks at the periods above with ``test_mode`` and
 ``scan_en`` low. The ``shift`` mode runs both clocks at 10 ns with
 ``test_mode`` and ``scan_en`` high. Scan capture uses the ``func``
 constraints. There are sixteen scan chains, fifteen in the clk domain and one
-in the hclk domain. Every clock gate is an ``ICGx1``: the RTL's sit behind
-``csid_clock_gate``, and synthesis adds one for each group of eight or more
-registers that share a clock and an enable. Every gate's test enable is
-``test_mode | scan_en``.
+in the hclk domain. Every clock gate is an ``ICGx1`` behind
+``csid_clock_gate``, whose test enable is ``test_mode | scan_en``.
 
 Resets
 ~~~~~~

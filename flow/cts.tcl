@@ -402,7 +402,8 @@ report_tns
 
 # setup and hold at both corners
 # setup repair stops after a fixed number of moves, so the stage keeps its run time when the netlist is short of the clock
-repair_timing -setup -setup_margin $setup_margin -max_iterations 1200 -verbose
+# no gate is cloned, so that every reader of the walker's job take stays on the gate that ECO B gates
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin -max_iterations 1200 -verbose
 # the hold margin covers the few ps that flat timing in the soc reads worse than the block alone
 set hold_margin 10
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose

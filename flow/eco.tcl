@@ -103,7 +103,8 @@ if {$repair} {
   # a routed net can take a pin past Liberty's slew limit (a scan flop's QN at 345 ps against 320 on the spare-island
   # base): buffered or resized with a margin, on the routed parasitics
   repair_design -slew_margin 5 -cap_margin 5 -verbose
-  repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+  # no gate is cloned, so that every reader of the walker's job take stays on the gate that ECO B gates
+  repair_timing -setup -skip_gate_cloning -setup_margin 5 -max_iterations 300 -verbose
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
   pad_scan_inputs $hold_margin none
   detailed_placement

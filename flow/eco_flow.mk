@@ -40,7 +40,7 @@ $(subst _,-,$(1))-change: $(B)/$(1)/1_change.odb
 $(subst _,-,$(1))-route: $(B)/$(1)/5_eco.odb
 $(subst _,-,$(1))-finish: $(B)/$(1)/6_final.gds
 
-$(B)/$(1)/synth.inputs: $(SOURCES) $(filter %/rtl.patch,$(3)) flow/synth.tcl flow/clock_gates.py $(SETTINGS) FORCE
+$(B)/$(1)/synth.inputs: $(SOURCES) $(filter %/rtl.patch,$(3)) flow/synth.tcl $(SETTINGS) FORCE
 	$$(stamp)
 
 # synthesis reads design.json and its sources from the patched copy, so it runs in that folder

@@ -26,7 +26,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin 10 -max_iterations 600 -verbose
+# no gate is cloned, so that every reader of the walker's job take stays on the gate that ECO B gates
+repair_timing -setup -skip_gate_cloning -setup_margin 10 -max_iterations 600 -verbose
 # routing moved fast-corner hold by up to 12 ps against this estimate on the first routed database
 repair_timing -hold -setup_margin 0 -hold_margin 15 -verbose
 pad_scan_inputs 15 global_routing

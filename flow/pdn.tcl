@@ -9,14 +9,13 @@ add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -gr
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
-# The gate that drives the walker's job take stays as synthesized through every repair, because ECO B gates its
-# output; the net behind it is buffered as any other. It is held once its supplies are on their nets, since
-# global_connect passes over dont_touch instances.
+# The gate that drives the walker's job take is the one that ECO B gates. It is not held dont_touch, since the
+# resizer stops when a buffer it inserts would feed a dont_touch pin; the repairs may resize it and buffer its net but
+# do not clone gates, so every reader still hangs on its output.
 set take_gate [[ord::get_db_block] findInst u_walker.take_job_gate]
 if {$take_gate eq "NULL"} {
   error "pdn: no gate u_walker.take_job_gate in the netlist"
 }
-$take_gate setDoNotTouch 1
 
 # core grid: rails on M1 and M2, straps on M5 and M6, narrow straps on M7, wide straps on M8 and M9 for the bumps
 # the rails carry most of the drop, so the M5 straps stand at half the kit's pitch and 0.216 um wide, and the M6

@@ -18,7 +18,8 @@ buffer_ports -inputs -outputs
 repair_design
 
 # setup repair by sizing, buffering and flavour swap, with a little margin for the clock tree
-repair_timing -setup -setup_margin 10
+# no gate is cloned, so that every reader of the walker's job take stays on the gate that ECO B gates
+repair_timing -setup -skip_gate_cloning -setup_margin 10
 
 detailed_placement
 check_placement -verbose

@@ -50,10 +50,6 @@ setattr -mod -set keep_hierarchy 1 take_job_cut
 yosys rename -wire -move-to-cell t:\$_*DFF*
 techmap -map $platform/yoSys/cells_latch_L.v
 
-# a clock gate in place of the hold multiplexers of each group of eight or more registers that share a clock and an
-# enable; flow/clock_gates.py names the gates and connects their test enable once the netlist is written
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 8
-
 set dont_use_args {}
 foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell
@@ -62,8 +58,8 @@ dfflibmap -liberty [lindex [liberty_files SS L] end] {*}$dont_use_args
 opt
 setundef -zero
 
-# mapping for delay, lvt first with slvt beside it; abc buffers the lanes' datapath, and placement buffers the rest of
-# the block, whose nets reach across the die
+# mapping for delay, lvt first with slvt beside it, with the delay relaxed by up to 20% where that saves area; abc
+# neither buffers nor is asked to, since placement buffers every net once it knows its length
 set abc_constraints $build/abc.constr
 set constraints [open $abc_constraints w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -76,19 +72,24 @@ foreach lib [liberty_files SS $mapped_flavours] {
 set speed [open $::env(FLOW_HOME)/scripts/abc_speed.script]
 set speed_script [read $speed]
 close $speed
-if {![regsub -line {^buffer -c\n} $speed_script {} unbuffered_script]} {
+if {[regsub -all -line {^&nf$} $speed_script {\&nf -R 20} speed_script] != 6} {
+  error "synth: abc_speed.script has not the six mapping steps that the relaxation is for"
+}
+if {![regsub -line {^buffer -c\n} $speed_script {} speed_script]} {
   error "synth: abc_speed.script has no buffer step"
 }
-set unbuffered $build/abc_unbuffered.script
-set script [open $unbuffered w]
-puts -nonewline $script $unbuffered_script
+set script_path $build/abc_relaxed.script
+set script [open $script_path w]
+puts -nonewline $script $speed_script
 close $script
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $abc_constraints \
-  -D $period_ps csid_mac_lane
-abc -script $unbuffered {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $period_ps $design take_job_cut
+abc -script $script_path {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $period_ps csid_mac_lane
+abc -script $script_path {*}$liberty_args {*}$dont_use_args -constr $abc_constraints -D $period_ps $design take_job_cut
 
 setattr -mod -unset keep_hierarchy *
 flatten
+# the job take's module port inherited the net's keep; without it the port's wire merges into the net, so the gate
+# drives the net itself and no buffer joins the two
+setattr -unset keep w:take_job_cut.*
 
 splitnets
 opt_clean -purge
@@ -160,4 +161,3 @@ puts $report [format "area_um2 %.1f" $area]
 close $report
 
 write_verilog -noexpr -noattr -nohex -nodec $netlist
-exec python3 [file join [file dirname [info script]] clock_gates.py] $netlist >@ stdout

@@ -519,7 +519,7 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - relayout.rst
    * - synthesis with clock gates, no merged read ports, the lanes alone
-       buffered by abc
+       buffered by abc (commit c1bee30)
      - placement
      - +5.6
      - 0
@@ -527,4 +527,22 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - –
      - 12,834 at the floorplan
+     - synthesis.rst
+   * - the same, clock tree
+     - clock tree
+     - +2.7
+     - 0
+     - −91.9 (FF)
+     - –
+     - –
+     - –
+     - synthesis.rst
+   * - synthesis without clock gates, abc relaxed by 20% and unbuffered
+     - placement
+     - −2.4
+     - –
+     - –
+     - –
+     - –
+     - 12,892 at the floorplan
      - synthesis.rst

@@ -85,26 +85,30 @@ Trials
      - 91,150
      - 14,295.1
      - 46.66%
-   * - clock gates for groups of 4 or more registers
-     - 92,822
-     - 14,330.3
-     - 46.76%
-   * - clock gates for groups of 8 or more
+   * - no abc buffering, ``&nf -R 10`` for the rest
+     - 91,126
+     - 14,289.3
+     - 46.64%
+   * - no abc buffering, ``&nf -R 20`` for the rest
+     - 91,077
+     - 14,277.1
+     - 46.60%
+   * - no abc buffering, ``&nf -R 10`` for both runs
+     - 90,790
+     - 14,252.4
+     - 46.53%
+   * - no abc buffering, ``&nf -R 20`` for both runs
+     - 90,525
+     - 14,204.9
+     - 46.39%
+   * - clock gates for groups of 8 or more registers (Yosys ``clockgate``)
      - 93,300
      - 14,381.5
      - 46.91%
-   * - clock gates for groups of 16 or more
-     - 94,336
-     - 14,459.0
-     - 47.15%
-   * - clock gates (8) and ``&nf -R 10``
-     - 92,765
-     - 14,313.8
-     - 46.71%
-   * - clock gates (8), the lanes without abc buffering
-     - 90,448
-     - 14,173.1
-     - 46.29%
+   * - clock gates for groups of 4, 16, 32, 64 or more
+     - 92,822 to 94,336
+     - 14,330.3 to 14,459.0
+     - 46.76% to 47.15%
    * - clock gates (8), the rest without abc buffering
      - 89,751
      - 14,118.8
@@ -113,22 +117,36 @@ Trials
      - 86,899
      - 13,910.3
      - 45.51%
-   * - chosen: clock gates (8), the rest without abc buffering, no
-       register merged into a read port
-     - 89,862
-     - 14,128.1
-     - 46.16%
 
-Clock gates take the place of the hold multiplexers of each group of
-registers that share a clock and an enable (Yosys' ``clockgate``), 147
-ICGx1 for groups of eight or more. With them the netlist before placement
-keeps the worst path of +118.8 ps at SS with ideal clocks and no wires
-(``make synth-timing``), and the endpoints within 200 ps of their required
-time fall from 658 to 296. The lanes keep abc's buffering, which their
-datapath needed for timing (runs/lane_mapping.rst); the rest of the block,
-whose nets reach across the die, is buffered by placement. The chosen form
-lands at 46.16%, within the floorplan check's 46 ± 0.5%, without a change
-to the RTL.
+The clock gates of the table take the place of the hold multiplexers of
+each group of registers that share a clock and an enable, 147 ICGx1 for
+groups of eight or more. With them the netlist before placement kept its
+worst path of +118.8 ps at SS with ideal clocks and no wires, and a first
+form of this commit (c1bee30) used them with the rest of the block left
+unbuffered by abc, at 46.16%. Its clock tree failed (below), so the
+committed synthesis has no clock gates of its own: abc maps both runs with
+a delay relaxation of 20% (``&nf -R 20``) and without its ``buffer`` step,
+and placement buffers every net. With the changes of the next two sections
+it gives 90,307 cells, 14,186.6 um² and 46.33% (build n2d), within the
+floorplan check's 46 ± 0.5%, without a change to the RTL.
+
+Clock tree with synthesized clock gates
+---------------------------------------
+
+On the placed netlist with the 147 added gates (build n1, commit
+c1bee30's flow), TritonCTS built the tree of the registers on clk apart from
+the tree of the 354 clock gates and joined the two by a chain of delay
+buffers (84 delay buffers, against 26 on the netlist of commit c04f9cb).
+The registers on clk then reached their leaves up to 177 ps after gated
+registers of the same lane: at FF, ``u_lane[1].u_mac_lane.vec_ready`` at
+436.0 ps behind nine delay buffers and a tree with stages of 44 to 63 ps,
+``u_lane[1].u_mac_lane.weight_index[4]`` at 259.2 ps. After the stage's
+repair 223 endpoints missed hold, the worst by 91.9 ps, and the east port
+registers lay from −46.8 to +29.8 ps around the mean arrival. The same
+stage with ``-no_insertion_delay`` ended the tree at −142 ps of setup and
+−186 ps of hold, and with ``-delay_buffer_derate 0.4`` exactly as without
+it. The release run started on commit c1bee30 built the same tree and was
+stopped after it.
 
 The rtl check
 -------------
@@ -176,42 +194,45 @@ ECO B gates the walker's job take. Synthesis kept the net ``take_job``, but
 abc copied its function into most of its readers, so that only 9 of them
 read the net and gating it missed eight registers (runs/relayout.rst). The
 AND gate that drives the net is now mapped in a module of its own, which
-abc cannot see through, so every reader takes the net; after flattening,
-the buffer that drives the net is named ``u_walker.take_job_gate`` and held
-dont_touch from the grid stage on, once its supplies are connected, and ECO
-B gates its output. The net behind it is buffered by placement. A reader
-behind the net may be a clock gate (the parser's head gate, or a gate that
-synthesis adds); ECO B's change compares such a gate's enable with the
-patched netlist's, as it compares a register's D input.
+abc cannot see through, so every reader takes the net. After flattening
+the gate drives the net itself and is named ``u_walker.take_job_gate``;
+ECO B gates its output. The repairs of placement, clock tree, global route
+and the routed database clone no gate (``repair_timing -skip_gate_cloning``),
+so every reader stays on that output; resizing and buffering leave it so.
+The gate is not held dont_touch: with the flow of commit c1bee30, which
+held a buffer behind the gate, the resizer of one trial stopped at global
+placement (``RSZ-3006 Failed to insert buffer before loads``) because a
+buffer it wanted would have fed the held pin. A reader behind the net may
+be a clock gate (the parser's head gate); ECO B's change compares such a
+gate's enable with the patched netlist's, as it compares a register's D
+input.
 
-Checks of the chosen netlist
-----------------------------
+Checks of the committed netlist
+-------------------------------
 
-On the floorplan database of the chosen synthesis (build n1):
+On the floorplan database of the committed synthesis (build n2d):
 
-- ``rtl``: pass, 7 of 7, 526 s.
-- ``gatesim``: pass, 24 of 24, 214 s.
-- flow/clock_gates.py names the 147 added gates after the first register
-  each clocks (``u_walker.chunk_bit_count[0][0]_cg``) and joins their SE
-  pin to ``test_enable``, the net of the RTL's 207 gates.
-- The supply check of global placement (scripts/check_supplies.tcl)
-  failed on the first trial of this flow: ``u_walker.take_job_gate/VDD on
-  no net`` and ``VSS``, because the gate was held dont_touch at the
-  floorplan, before global_connect. The grid stage now holds it after
-  connecting its supplies.
-- flow/clock_gates.py stopped with ``the RTL's clock gates take 2 test
-  enable nets, not one`` on a netlist of a trial in which Yosys had tied
-  the added gates' SE pin low (``clockgate -tie_lo``).
+- ``rtl``: pass, 7 of 7, 458 s; 44 of 45,086 points on random cycles.
+- ``gatesim``: pass, 24 of 24, 173 s.
 
-Placement of the chosen netlist (build n1, the flow of this commit):
+Placement (build n2d, the flow of the commit that adds this record):
 
 - global placement: 16 scan chains (15 of 960 or 961 clk registers, 435
-  on hclk, spare flops included), 198,454 supply pins, none off its net;
-- placement: worst setup slack +5.6 ps at SS
-  (``u_lane[0].u_mac_lane.amplitude[0]`` to ``amp_pp_lo[15]``), the
-  walker's code outputs at +8.5 ps and the remap crossbar's queues at
-  +9.7 ps, against +9.0 ps for the netlist of commit 5c98888
-  (runs/relayout.rst);
-- floorplan check on the global placement: every item passes, the
-  utilization at 46.16% and ``spare_reach`` with the p stage's nearest
-  xor2 spare at 11.2 um against 12 um.
+  on hclk, spare flops included), 211,888 supply pins, none off its net,
+  and no stop of the resizer;
+- placement: worst setup slack −2.4 ps at SS with ideal clocks
+  (``u_lane[2].u_mac_lane.reference[7]`` to ``amp_pp_hi[16]``), then
+  −0.8 ps and +0.3 ps on lane 2's and lane 3's partial products and sums,
+  against +9.0 ps for the netlist of commit 5c98888 (runs/relayout.rst).
+
+Failures seen on the way, each caught by a check of the flow:
+
+- The supply check of global placement (scripts/check_supplies.tcl)
+  failed on a trial of commit c1bee30's flow before its commit:
+  ``u_walker.take_job_gate/VDD on no net`` and ``VSS``, because the gate
+  was held dont_touch at the floorplan, before global_connect.
+- The first form of the clock gates' naming step stopped with ``the RTL's
+  clock gates take 2 test enable nets, not one`` on a netlist in which
+  Yosys had tied the added gates' SE pin low (``clockgate -tie_lo``).
+- Global placement stopped with ``RSZ-3006`` on a trial whose job take was
+  held dont_touch (above).

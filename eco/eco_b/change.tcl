@@ -67,8 +67,8 @@ set hold_inverted [register_output $hold_name]
 set hold [gate INVx1 [list $hold_inverted]]
 
 # job take, gated: synthesis maps the gate that drives the walker's take_job in a module of its own, so that every
-# reader takes its output, and the flow holds that gate as dont_touch; every reader of its output net, the buffers
-# of the net as well as the parser's job queue and the walker, takes the gated copy
+# reader takes its output, and the flow's repairs clone no gate; every reader of its output net, the buffers of the
+# net as well as the parser's job queue and the walker, takes the gated copy
 set take_gate [$block findInst [db_name u_walker.take_job_gate]]
 if {$take_gate eq "NULL"} {
   error "eco: no gate u_walker.take_job_gate in the database"
