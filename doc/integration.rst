@@ -88,8 +88,8 @@ Test
 Scan is sixteen chains, fifteen on clk and one on hclk, with
 ``scan_in[15]`` and ``scan_out[15]`` on hclk. ``test_mode`` must be held
 high for the whole of a scan test, because it bypasses the reset
-synchronizer and enables every clock gate. Chains 0 to 14 hold 910 or 911
-registers each and chain 15 holds 427, spare flops included, in every
+synchronizer and enables every clock gate. Chains 0 to 14 hold 960 or 961
+registers each and chain 15 holds 435, spare flops included, in every
 revision.
 
 Revisions
