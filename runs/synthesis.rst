@@ -236,3 +236,23 @@ Failures seen on the way, each caught by a check of the flow:
   Yosys had tied the added gates' SE pin low (``clockgate -tie_lo``).
 - Global placement stopped with ``RSZ-3006`` on a trial whose job take was
   held dont_touch (above).
+
+Engineering changes on the clock tree of build n2d
+--------------------------------------------------
+
+``make eco-trials`` on the clock tree database of build n2d (the present
+flow; its clock tree closed at +15.1 ps of setup at SS and +9.8 ps of hold
+at FF, with the east port registers from −15.3 to +29.1 ps of the mean):
+
+- ECO A: 48 registers rewired, every changed register and 2 ports equal to
+  the patched netlist over 2,048 random values; +120.5 ps of setup and
+  +27.4 ps of hold at its 48 endpoints, on placement estimates.
+- ECO B, with the job take gated where its readers were (every reader of
+  the take gate's output moved behind a spare AND): 128 changed and 8 new
+  registers, 8 clock gates and 4 ports equal to the patched netlist, but
+  −98.5 ps of setup at its 136 endpoints, since the spare AND and its one
+  net to 21 readers sat on the walker's path from its state to the take.
+- ECO B with the hold ANDed into the take gate's input from the job
+  queue's valid register instead (eco/eco_b/change.tcl as committed): the
+  same registers, gates and ports equal to the patched netlist, +72.4 ps of
+  setup and +21.8 ps of hold at its endpoints; 101 spares taken.

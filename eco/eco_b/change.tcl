@@ -66,50 +66,62 @@ set hold_name [lindex $added [lsearch -glob $added *parity_hold]]
 set hold_inverted [register_output $hold_name]
 set hold [gate INVx1 [list $hold_inverted]]
 
-# job take, gated: synthesis maps the gate that drives the walker's take_job in a module of its own, so that every
-# reader takes its output, and the flow's repairs clone no gate; every reader of its output net, the buffers of the
-# net as well as the parser's job queue and the walker, takes the gated copy
+# job take, gated at its valid input: synthesis maps the gate that drives the walker's take_job, an AND of the job
+# queue's valid register and the walker's state, in a module of its own, so that every reader takes its output, and
+# the flow's repairs clone no gate. The hold is ANDed into that gate's input from the valid register, which arrives
+# early, so the state's path to the take and the buffers of the take's net stay as they are. The registers and clock
+# gates that the take reaches change.
 set take_gate [$block findInst [db_name u_walker.take_job_gate]]
 if {$take_gate eq "NULL"} {
   error "eco: no gate u_walker.take_job_gate in the database"
 }
-set take [[$take_gate getFirstOutput] getNet]
-set take_readers {}
-foreach iterm [$take getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend take_readers $iterm
+proc from_register {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[is_state $master]} {
+    return 1
+  }
+  if {[is_buffer [$master getName]] || [is_inverter [$master getName]]} {
+    return [from_register [[$inst findITerm A] getNet]]
+  }
+  return 0
+}
+set valid_pin ""
+foreach iterm [$take_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_register [$iterm getNet]]} {
+    if {$valid_pin ne ""} {
+      error "eco: two inputs of u_walker.take_job_gate come from registers"
+    }
+    set valid_pin $iterm
   }
 }
-if {![llength $take_readers]} {
-  error "eco: u_walker.take_job has no reader"
+if {$valid_pin eq ""} {
+  error "eco: no input of u_walker.take_job_gate comes from the job queue's valid register"
 }
-set gated_take [gate AND2x2 [list $take $hold_inverted]]
-foreach iterm $take_readers {
-  set inst [$iterm getInst]
-  if {[is_state [$inst getMaster]]} {
-    set names [list [plain_name [$inst getName]]]
-  } else {
-    array unset reach_seen
-    set names [reached [[$inst getFirstOutput] getNet]]
+connect $valid_pin [gate AND2x2 [list [$valid_pin getNet] $hold_inverted]]
+array unset reach_seen
+set take_reached [reached [[$take_gate getFirstOutput] getNet]]
+foreach name $take_reached {
+  set reader [$block findInst [db_name $name]]
+  if {$reader ne "NULL" && [string match ICG* [[$reader getMaster] getName]]} {
+    if {$name ni $changed_gates} {
+      lappend changed_gates $name
+    }
+    continue
   }
-  connect $iterm $gated_take
-  foreach name $names {
-    set reader [$block findInst [db_name $name]]
-    if {$reader ne "NULL" && [string match ICG* [[$reader getMaster] getName]]} {
-      if {$name ni $changed_gates} {
-        lappend changed_gates $name
-      }
-      continue
-    }
-    if {$name ni $changed} {
-      lappend changed $name
-    }
-    if {$name ni $rewired} {
-      lappend rewired $name
-    }
+  if {$name ni $changed} {
+    lappend changed $name
+  }
+  if {$name ni $rewired} {
+    lappend rewired $name
   }
 }
-puts "eco: [llength $take_readers] readers of the walker's job take gated"
+puts "eco: the walker's job take gated at [$take_gate getName]/[[$valid_pin getMTerm] getName], [llength $take_reached] registers\
+  and clock gates behind it"
 
 # the hold drops the report being walked: flushed is set while a hold starts or lasts
 set parity_event [gate NAND2x1 [list [register_output {ev_parity[0]}] [register_output {ev_parity[1]}]]]
