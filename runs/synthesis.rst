@@ -255,4 +255,4 @@ at FF, with the east port registers from −15.3 to +29.1 ps of the mean):
 - ECO B with the hold ANDed into the take gate's input from the job
   queue's valid register instead (eco/eco_b/change.tcl as committed): the
   same registers, gates and ports equal to the patched netlist, +72.4 ps of
-  setup and +21.8 ps of hold at its endpoints; 101 spares taken.
+  setup and +21.8 ps of hold at its endpoints; 99 spares taken (8 flops).
