@@ -402,9 +402,10 @@ Not covered
 -----------
 
 ECO B's configuration lists under ``[[retimed]]`` only the eight registers
-that the change places on spare flops. Its ``rtl`` check and the stand-in
-``make eco-b-rtl-names`` have not yet been run on a layout of the current
-RTL.
+that the change places on spare flops. Its ``rtl`` check passed 7 of 7 on
+the trial database of the change on the present flow's clock tree, and has
+not yet run on a routed ECO B of the current RTL; nor has ``make
+eco-b-rtl-names``.
 
 The testbench checks the parity counter only as a lower bound, because the
 walker may read one payload word more than once. The flush outcome for a

@@ -256,3 +256,11 @@ at FF, with the east port registers from −15.3 to +29.1 ps of the mean):
   queue's valid register instead (eco/eco_b/change.tcl as committed): the
   same registers, gates and ports equal to the patched netlist, +72.4 ps of
   setup and +21.8 ps of hold at its endpoints; 99 spares taken (8 flops).
+
+ECO B's ``rtl`` check on that trial database (``signoff run --only rtl``
+with ECO B's configuration, the patched RTL and the trial's ``5_eco.odb``,
+whose eight spare flops keep their base names and whose registers alone
+stand under ``[[retimed]]``): pass, 7 of 7, 411 s; 42 of 45,262 points on
+random cycles. The 'tool:' row that held ECO B's ``rtl`` open since release
+2.0 is dropped from signoff/pending: its failure was the read-port merge,
+not the pairing of renamed registers.
