@@ -34,11 +34,15 @@ foreach mode {func shift} {
   }
 }
 
+# the sign-off holds clock pin slew to 60 ps at TT; the route reads it before fill and extraction, so 5 ps are kept
+set clock_slew [dict get [figures $build/reports/route_func_typical.txt] clock_pin_slew_ps]
+set clock_slew_limit 55.0
+
 # the views are extracted again after fill, which moved slack by well under a picosecond so far
 set guard 2.0
-set repair [expr {$setup_wns < $guard || $hold_wns < $guard || $electrical > 0}]
-puts [format "eco: setup WNS %.1f ps at slow, hold WNS %.1f ps, %d pins over a slew or load limit: %s" $setup_wns \
-  $hold_wns $electrical \
+set repair [expr {$setup_wns < $guard || $hold_wns < $guard || $electrical > 0 || $clock_slew > $clock_slew_limit}]
+puts [format "eco: setup WNS %.1f ps at slow, hold WNS %.1f ps, %d pins over a slew or load limit, clock pin slew\
+  %.1f ps at TT: %s" $setup_wns $hold_wns $electrical $clock_slew \
   [expr {$repair ? "repairing" : "nothing to repair"}]]
 
 file mkdir $build/reports
@@ -97,6 +101,49 @@ if {$repair} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   set_layer_adjustments
   global_route -start_incremental
+
+  # clock pins over the limit: the tree's buffers that drive them are doubled; this session has SS and FF, so the
+  # TT limit is scaled by the ratio of the worst clock pin here to the worst at TT
+  set clock_buffers_sized 0
+  if {$clock_slew > $clock_slew_limit} {
+    set pin_slews {}
+    foreach pin [all_registers -clock_pins] {
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [$vertex slew_scenes_string $edge [sta::scenes] max 0 3])}]
+        }
+      }
+      dict set pin_slews [get_full_name $pin] $slew
+    }
+    set threshold [expr {$clock_slew_limit * [tcl::mathfunc::max {*}[dict values $pin_slews]] / $clock_slew}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set key "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && [dict exists $pin_slews $key]} {
+          set worst [expr {max($worst, [dict get $pin_slews $key])}]
+        }
+      }
+      if {$worst > $threshold} {
+        replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_L
+        puts [format "eco: clock buffer %s sized up, its registers at %.1f ps against %.1f ps" [$inst getName] $worst \
+          $threshold]
+        incr clock_buffers_sized
+      }
+    }
+    if {!$clock_buffers_sized} {
+      error [format "eco: clock pin slew %.1f ps at TT, but no buffer of the tree drives a register over %.1f ps" \
+        $clock_slew $threshold]
+    }
+  }
 
   # setup moves are capped so that a netlist far from the clock keeps the stage's run time, since a large miss
   # here is for the rtl or the placement, not for this stage
@@ -159,5 +206,7 @@ puts $figures "electrical_before $electrical"
 puts $figures [format "hold_difference_ps %.1f" $hold_difference]
 puts $figures [format "hold_margin_ps %.1f" $hold_margin]
 puts $figures "nets_rerouted [dict size $touched]"
+puts $figures [format "clock_pin_slew_before_ps %.1f" $clock_slew]
+puts $figures "clock_buffers_sized [expr {$repair ? $clock_buffers_sized : 0}]"
 puts $figures "violations $violations"
 close $figures

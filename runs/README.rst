@@ -546,3 +546,12 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - 12,892 at the floorplan
      - synthesis.rst
+   * - fourth release run of the new walker (commit d808a60), clock tree
+     - clock tree
+     - +15.0
+     - 0
+     - +9.8 (FF)
+     - –
+     - –
+     - 15,580 with the tree and repairs
+     - relayout.rst

@@ -169,3 +169,80 @@ stopped at the start of global route. Its clock tree:
 
 Its placement closed at +8.9 ps setup and +0.1 ps hold. The east port
 registers still exceed the 30 ps of the integration notes by 4.2 ps.
+
+Third run, stopped after the clock tree
+---------------------------------------
+
+``make signoff`` on a clean clone of commit c1bee30, whose synthesis put
+147 clock gates in place of hold multiplexers, reached the clock tree and
+was stopped there: the tree builder joined the registers' tree to the
+gates' tree through a chain of delay buffers, and hold missed by up to
+91.9 ps after the stage's repair (runs/synthesis.rst).
+
+Fourth run, on the present flow
+-------------------------------
+
+``make signoff`` on a clean clone of commit d808a60 (synthesis without
+clock gates of its own, abc relaxed and unbuffered), in a clone beside
+the locked limits. Commits after d808a60 that touch no input of a stage
+that had run were pulled into the clone while it ran: ECO B's gating of
+the job take at the take gate's valid input (73ae6fe), records and the
+dropped 'tool:' row (69b0e78), and the repair of clock pin slew on the
+routed database (flow/eco.tcl, below), which reached the clone before its
+eco stage.
+
+.. list-table:: Base, flow reports (func, SS setup, FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - synthesis
+     - 167 s
+     - –
+     - –
+     - 90,307 cells, 14,186.6 um²
+   * - floorplan, grid and spares
+     - 114 s
+     - –
+     - –
+     - 46.33% without the spares, 47.34% with them
+   * - global placement
+     - 454 s
+     - –
+     - –
+     - no supply pin off its net
+   * - placement
+     - 426 s
+     - −2.4
+     - +0.3
+     - ideal clocks
+   * - clock tree
+     - 546 s
+     - +15.0
+     - +9.8
+     - east port registers −15.3 to +29.1 ps, scan port registers up to
+       +37.0 ps; amplitude sum +141.4 ps; clock pin slew 53.4 ps at TT
+       (lane 3's ``ports[0].stored``); 12.7% SLVT
+   * - global route
+     - 2,103 s
+     - +0.5
+     - +13.3 (SS)
+     - 0 overflow, M2 at 51.3% of its resource
+
+The lanes' ``ports[0].stored`` registers hang on a branch buffer of their
+weight gate's subtree, which has no leaf buffers, so flow/cts.tcl's move to
+a leaf buffer does not apply. flow/eco.tcl, the repair on the routed
+database, now also repairs when the route's clock pin slew at TT is over
+55 ps (the sign-off allows 60 ps; the first run's route added 3.7 ps
+between the clock tree and sign-off): it doubles each BUFx12 of the tree
+that drives a register over the limit, scaled from TT to the session's
+corners by the ratio of the worst pins, and the nets of the resized cells
+are routed again with every other wire held. On the first run's routed
+base (clock pin slew 69.0 ps at TT) it sized up
+``clkbuf_2_0_0_u_lane[2].u_mac_lane.lane_clk``, whose register read
+76.5 ps against a threshold of 61.0 ps at SS, and touched 137 nets; that
+trial was stopped in its detailed route, at 39 GB, to leave the memory to
+this run's detailed route, so its final slew is not known.
