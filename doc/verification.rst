@@ -206,8 +206,10 @@ Each check also fails when a file it reads is missing or unreadable. An
 item that signoff/pending lists under ``check_floorplan_NAME`` or
 ``check_targets_NAME`` is printed as ``MISS`` and does not fail its check,
 and a listed item that is met fails it (``FAIL utilization 45.97%: met, but
-listed in signoff/pending`` on the release 2.0 RTL). The starting
-utilization is listed in both, at 48.30% (runs/lane_mapping.rst).
+listed in signoff/pending`` on the release 2.0 RTL, and ``FAIL utilization
+46.16%: met, but listed in signoff/pending`` on a trial of the present
+synthesis, runs/synthesis.rst). No utilization row is listed now: the
+present synthesis starts at 46.33%.
 
 scripts/check_supplies.tcl, run by global placement on its own database and
 by ``make check-supplies``, fails on any supply pin of an instance that is on
