@@ -40,9 +40,33 @@ set clock_slew_limit 55.0
 
 # the views are extracted again after fill, which moved slack by well under a picosecond so far
 set guard 2.0
-set repair [expr {$setup_wns < $guard || $hold_wns < $guard || $electrical > 0 || $clock_slew > $clock_slew_limit}]
-puts [format "eco: setup WNS %.1f ps at slow, hold WNS %.1f ps, %d pins over a slew or load limit, clock pin slew\
-  %.1f ps at TT: %s" $setup_wns $hold_wns $electrical $clock_slew \
+
+# both corners in one session, the parasitics read before the constraints as at sign-off
+read_timing_views
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
+# an ECO reroutes every net near its change, and such a reroute took a scan flop's output slew to 0.323 ns at SS,
+# past Liberty's 0.32, on a base whose worst was 0.300; the base therefore keeps its slews within 90% of the limit,
+# and the repair below buffers or resizes with a 10% margin
+set slew_limit [sta::max_slew_check_limit]
+set slew_worst [expr {$slew_limit - [sta::max_slew_check_slack]}]
+if {!($slew_limit > 0)} {
+  error "eco: no slew limit read from the libraries ($slew_limit)"
+}
+set slew_share [expr {100.0 * $slew_worst / $slew_limit}]
+set slew_keep 90.0
+
+set repair [expr {$setup_wns < $guard || $hold_wns < $guard || $electrical > 0 || $clock_slew > $clock_slew_limit ||
+  $slew_share > $slew_keep}]
+puts [format "eco: setup WNS %.1f ps at slow, hold WNS %.1f ps, %d pins over a slew or load limit, worst slew %.1f%%\
+  of its limit, clock pin slew %.1f ps at TT: %s" $setup_wns $hold_wns $electrical $slew_share $clock_slew \
   [expr {$repair ? "repairing" : "nothing to repair"}]]
 
 file mkdir $build/reports
@@ -56,16 +80,6 @@ set before [list $setup_wns $hold_wns]
 set after $before
 
 if {$repair} {
-  # both corners in one session, the parasitics read before the constraints as at sign-off
-  read_timing_views
-  read_db $build/5_route.odb
-  set block [ord::get_db_block]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_route.spef
-  }
-  set ::clock_tree_built 1
-  read_flow_constraints
-  set_propagated_clock [all_clocks]
   set_dont_use $dont_use
   # wire estimates for the nets that the repair adds, until they are routed
   source $platform/setRC.tcl
@@ -149,8 +163,8 @@ if {$repair} {
   # setup moves are capped so that a netlist far from the clock keeps the stage's run time, since a large miss
   # here is for the rtl or the placement, not for this stage
   # a routed net can take a pin past Liberty's slew limit (a scan flop's QN at 345 ps against 320 on the spare-island
-  # base): buffered or resized with a margin, on the routed parasitics
-  repair_design -slew_margin 5 -cap_margin 5 -verbose
+  # base), or near it: buffered or resized to within 90% of the limit, on the routed parasitics
+  repair_design -slew_margin [expr {100.0 - $slew_keep}] -cap_margin 5 -verbose
   # no gate is cloned, so that every reader of the walker's job take stays on the gate that ECO B gates
   repair_timing -setup -skip_gate_cloning -setup_margin 5 -max_iterations 300 -verbose
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
@@ -204,6 +218,7 @@ puts $figures [format "before_setup_wns_ps %.1f" [lindex $before 0]]
 puts $figures [format "before_hold_wns_ps %.1f" [lindex $before 1]]
 puts $figures "repaired $repair"
 puts $figures "electrical_before $electrical"
+puts $figures [format "slew_share_before_pct %.1f" $slew_share]
 puts $figures [format "hold_difference_ps %.1f" $hold_difference]
 puts $figures [format "hold_margin_ps %.1f" $hold_margin]
 puts $figures "nets_rerouted [dict size $touched]"
