@@ -220,10 +220,11 @@ reset is asserted.
 
 ``pl_tready`` can be low at any time. It is low until the profile copies have
 arrived after ``rst_n``, and it is low in the cycle after every accepted
-part-1 beat. While all eight payload slots are in use, four descriptors are
-waiting behind ``dsc_tready``, or the walker's job queue is full, it holds
-every beat, so a part-1 beat is never accepted to wait. Part-2 beats are
-otherwise accepted one a cycle. The part-1 parser and the walker never wait
+part-1 beat. While all eight payload slots are in use, four reports have
+descriptors that ``dsc_tready`` has not yet taken, or the walker's job queue
+is full, it holds every beat, so a part-1 beat is never accepted to wait.
+Part-2 beats are otherwise accepted one a cycle. A beat may still wait for two
+cycles after room appears. The part-1 parser and the walker never wait
 for each other, so descriptors keep flowing while vectors wait on
 ``vec_tready``, and vectors of reports whose packets have ended keep flowing
 while descriptors wait on ``dsc_tready``.
