@@ -246,3 +246,69 @@ base (clock pin slew 69.0 ps at TT) it sized up
 76.5 ps against a threshold of 61.0 ps at SS, and touched 137 nets; that
 trial was stopped in its detailed route, at 39 GB, to leave the memory to
 this run's detailed route, so its final slew is not known.
+
+The detailed route took 4,255 s and ended its eighth pass with no marker,
+so the route mend had nothing to do. The routed base met setup by +28.8 ps
+at SS and hold by +4.8 ps at FF, and flow/eco.tcl found nothing to repair
+(its clock pin slew was 44.7 ps at TT).
+
+.. list-table:: Fourth run, sign-off (setup at SS, hold at FF, func)
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Other
+   * - base
+     - ``SIGNOFF PASS jasmine_csid: 28 passed``
+     - +28.8
+     - +4.8
+     - port registers 39.1 ps over the mean clk arrival (limit 44.4),
+       clock pin slew 44.7 ps at TT, IR drop 2.12% / 2.46%, 113 mW,
+       ``rtl`` 7 of 7
+   * - ECO A
+     - ``SIGNOFF FAIL``, ``electrical`` 11 of 13
+     - +30.6
+     - +3.6
+     - 114 spares taken, 6,964 nets routed again in 2,525 s
+   * - ECO B
+     - ``SIGNOFF FAIL``, ``electrical`` 11 of 13
+     - +29.8
+     - +4.7
+     - 99 spares taken, 12,393 nets routed again in 2,931 s, ``rtl`` 7 of 7
+
+The own checks passed on all three databases (scan shift through the 16
+chains, SLVT share, starting utilization 46.33%, placed cells, floorplan
+with the spare rules, four-state reset run). ECO B's ``rtl`` passed 7 of 7
+with 44 of 45,262 compare points left to its random runs
+(``u_walker.pick_passes[1]``, ``u_walker.pick_run1_end[0]``,
+``start_lane[2]`` and 41 more) and only the eight registers on spare flops
+under ``[[retimed]]``. ``make eco-b-rtl-names`` failed: on the copy whose
+spare flops carry their registers' names, 1,357 of 14,796 registers
+differed, starting at ``u_remap_xbar.rank_m1``, and 33 registers of the RTL
+went unpaired although the netlist holds registers of the same names
+(``u_part1_parser.buffered[0]``). Escaping the brackets of the two renamed
+registers with indexes did not change the result.
+
+Both ECOs failed on one net. ``u_beam_banks.beam_bank[0].word[8]``, an
+SDFHx1 in the beam bank column, drives four read-multiplexer NAND2 cells
+44 um away through its QN, and the ECO routes, which route again every net
+near the change, gave it 18.4 fF of wire:
+
+.. code-block:: text
+
+   _089441_/B     0.320000    0.323006   -0.003006 (VIOLATED)
+   _088569_/B     0.320000    0.322970   -0.002970 (VIOLATED)
+   _089005_/B     0.320000    0.322865   -0.002865 (VIOLATED)
+   _088081_/B     0.320000    0.322786   -0.002786 (VIOLATED)
+
+The base's worst slew at SS was 0.300 ns, on the same kind of net
+(``word[4]``), so a reroute's few percent of wire took this one over.
+flow/eco.tcl now keeps the routed base's slews within 90% of the limit: it
+repairs when the worst slew at SS is over 0.288 ns, with
+``repair_design -slew_margin 10``, and since a repair also repairs hold
+with its 10 ps margin, the thin hold at FF is widened at the same time.
+On this base the check reads 93.7%, and the repair buffered three nets and
+put 18 hold buffers on 19 endpoints. The base is laid out again from its
+eco stage in the fifth run (below).

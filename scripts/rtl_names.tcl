@@ -19,8 +19,9 @@ foreach line [split [read $listing] \n] {
   if {$output eq "NULL" || [string map {\\ ""} [$output getName]] ne $register} {
     error "rtl_names: $spare does not drive a net named $register"
   }
+  # the database escapes a name's brackets, and an unescaped one left 33 registers of the check unpaired
   $output rename ${spare}_qn
-  $inst rename $register
+  $inst rename [string map {[ \\[ ] \\]} $register]
   incr renamed
 }
 close $listing

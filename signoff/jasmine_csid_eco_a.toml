@@ -17,10 +17,10 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 figure = "cells_added"
 max = 200
 
-# 1% of the 111,925 instances of the base layout, taps and fill aside
+# 1% of the base layout's 120,705 instances, taps and fill aside
 [[goal]]
 figure = "cells_moved"
-max = 1119
+max = 1207
 
 [[macro]]
 name = "fakeram7_256x34"

@@ -23,10 +23,10 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 figure = "cells_added"
 max = 200
 
-# 1% of the 111,985 instances of the rounding revision, taps and fill aside
+# 1% of the rounding revision's 120,705 instances, taps and fill aside
 [[goal]]
 figure = "cells_moved"
-max = 1119
+max = 1207
 
 [[macro]]
 name = "fakeram7_256x34"
