@@ -625,13 +625,57 @@ slot is released once the last vector of its report has finished phase A.
 
 The walker's running count takes one chunk of 16 bitmap positions a cycle.
 Around it, a report takes the reads and passes of its header, bitmap rows
-and fields, and the writes of its chunks, and the reads wait while the
-ingress writes the same payload bank. With packets back to back, rank-1
-reports of one vector take the walker no more than 20 cycles each on average
-at L = 2, Mv = 1, and 28 cycles at L = 6, Mv = 4 with K_NZ from 1 to 48 (the
-testbench's rate run). A stream of such one-vector reports therefore keeps
-the rate at every LANES for L = 2, Mv = 1, but at L = 6, Mv = 4 only up to
-LANES 8.
+and fields, and the writes of its chunks. With packets back to back, a
+report of rank v takes the walker at most
+
+   T = 13 + v + n_b + Σ max(2, p_c + 1) + R + B
+
+cycles from one job take to the next. n_b is the number of bitmap passes,
+one for each row of 48 positions and one more when B1 is not a multiple of
+48. p_c is the number of field passes of chunk c, one for each group with
+fields in each half of the chunk (at most 3), and a chunk with no field
+pass still takes two cycles because two chunk writes cannot follow each
+other. R is the wait for payload words. It is 0 when LEN is at most 256
+bits, because the first four words stay in the walker's cache, and at most
+five cycles for each bitmap and field pass otherwise. B is one cycle for
+each part-2 beat that the ingress writes into the report's payload bank
+during the walk, at most the next packet's beats, and 0 when LEN is at most
+64 bits. At rank 3 and 4 with Mv = 4, chunk writes can also wait for
+bank-queue credits, which T leaves out.
+
+For rank-1 reports the largest T of each profile shape sets the largest
+LANES at which a stream of one-vector reports keeps one vector every
+240/LANES cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L, Mv
+     - Largest T (cycles)
+     - Largest LANES
+   * - 2, 1
+     - 19
+     - 12
+   * - 2, 2 and 4, 1
+     - 21
+     - 10
+   * - 2, 4 and 4, 2 and 6, 1
+     - 23
+     - 10
+   * - 6, 2
+     - 26
+     - 8
+   * - 4, 4
+     - 28
+     - 8
+   * - 6, 4
+     - 44
+     - 5
+
+At L = 6, Mv = 4 the figure takes R as at most 11 cycles, the largest wait
+seen over every K_NZ and every count of set positions in each chunk
+(runs/walker_bound.rst). The general limit on R gives more. The rate also
+needs each coefficient slot back within four start slots.
 
 ``vec_tvalid`` high with ``vec_tready`` low is registered into a global stall
 that freezes every lane, the scheduler and the basis generator for as long as
