@@ -89,7 +89,15 @@ $(B)/5_eco.odb: $(B)/eco.inputs
 $(B)/reports/eco_timing.txt: $(B)/5_eco.odb flow/report.tcl flow/summary.tcl $(SETTINGS) $(wildcard constraints/*.sdc)
 	$(call report,eco)
 
-$(B)/finish.inputs: $(B)/5_eco.odb flow/finish.tcl flow/picture.py $(SETTINGS) FORCE
+$(B)/port_clocks.inputs: $(B)/5_eco.odb flow/port_clocks.tcl flow/held_routes.tcl flow/def_patches.py flow/timing.tcl \
+  $(SETTINGS) $(wildcard constraints/*.sdc) FORCE
+	$(stamp)
+
+$(B)/5_port.odb: $(B)/port_clocks.inputs
+	$(call run,port_clocks,env THREADS=$(ROUTE_THREADS) openroad -exit -no_init flow/port_clocks.tcl)
+	@sed 's/^/port_clocks: /' $(B)/reports/port_clocks.txt
+
+$(B)/finish.inputs: $(B)/5_port.odb flow/finish.tcl flow/picture.py $(SETTINGS) FORCE
 	$(stamp)
 
 $(B)/6_final.gds: $(B)/finish.inputs

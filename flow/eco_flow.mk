@@ -112,7 +112,7 @@ $(B)/$(1)/reports/eco_endpoints.txt: $(B)/$(1)/5_eco.odb flow/eco_endpoints.tcl 
 # finish.tcl draws its picture into runs/ under the folder it runs in, so it runs in the revision's folder
 $(B)/$(1)/6_final.gds: $(B)/$(1)/5_eco.odb flow/finish.tcl flow/picture.py $(SETTINGS)
 	@mkdir -p $(B)/$(1)/runs
-	$$(call run,$(1)_finish,env -C $(B)/$(1) BUILD_DIR=$(abspath $(B)/$(1)) THREADS=$$(ECO_THREADS) \
+	$$(call run,$(1)_finish,env -C $(B)/$(1) BUILD_DIR=$(abspath $(B)/$(1)) FINISH_FROM=5_eco THREADS=$$(ECO_THREADS) \
 	  openroad -exit -no_init $(CURDIR)/flow/finish.tcl)
 
 $(B)/$(1)/reports/eco_change.txt: $(B)/$(1)/6_final.gds flow/eco_change.tcl

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $build/5_eco.odb
+# the base finishes its port clock stage, an engineering change its own route
+set start [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_port"}]
+read_db $build/$start.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
