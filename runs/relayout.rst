@@ -312,3 +312,59 @@ with its 10 ps margin, the thin hold at FF is widened at the same time.
 On this base the check reads 93.7%, and the repair buffered three nets and
 put 18 hold buffers on 19 endpoints. The base is laid out again from its
 eco stage in the fifth run (below).
+
+Fifth run, from the base's eco stage
+------------------------------------
+
+The fourth run's clone took commit 07a4c92 and ran again from the eco
+stage. The slew check read 93.7% of the limit, so flow/eco.tcl repaired:
+``repair_design`` found three nets over 90% and buffered them, and
+``repair_timing -hold`` put 18 buffers on 19 endpoints. 267 nets were
+touched, and with the nets near them 20,276 were routed again, in 4,477 s
+for the stage, ending with no marker.
+
+.. list-table:: Base eco stage, before and after (func)
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+     - Fifth run
+   * - setup WNS at SS (ps)
+     - +28.8
+     - +24.9
+   * - hold WNS at FF (ps)
+     - +4.8
+     - +5.3
+   * - worst slew at SS against the limit
+     - 93.7%
+     - at most 90% on the repaired nets
+   * - port registers after the mean clk arrival at SS (ps)
+     - +39.1 (``pr_rdata[41]``)
+     - +44.6 (``pr_rdata[41]``)
+   * - cells, fill and taps aside
+     - 120,705
+     - 120,726
+
+The reroute took the clock arrival of ``pr_rdata[41]``, the register that
+feeds ``scan_out[0]`` and the last of chain 0, 5.5 ps later, and the base's
+sign-off failed on it alone:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1095 s
+           fail port_skew/func/SS/clk: 0.044611 ns (at most 0.0444),
+           pr_rdata[41]/CLK at 0.3877, mean 0.3431; 1 of 493 port registers over
+
+Every check that had run by then passed, ``electrical`` 13 of 13 among
+them. The run was stopped there, before the routing check and the ECOs.
+
+The register hangs on ``clknet_leaf_2_clk_regs`` in the south-west corner,
+where every leaf of that part of the tree arrives 38 to 50 ps after the
+mean, so no nearby leaf was early enough to take it. Its leaf buffer adds
+48.7 ps at SS and sits 1.3 um from it. The new stage flow/port_clocks.tcl,
+between the eco stage and the finish, moves a port register more than
+40 ps late from its leaf net to the net that feeds its leaf buffer
+(``clknet_5_8_0_clk_regs``, 58 ps of slew at SS there) and routes the two
+nets again with every other wire held. Its worst hold path, to
+``u_walker.cache_data[2][41]``, had 30.2 ps at FF against the 26.5 ps that
+the leaf buffer adds there. The run went on from that stage.
