@@ -404,10 +404,13 @@ Not covered
 -----------
 
 ECO B's configuration lists under ``[[retimed]]`` only the eight registers
-that the change places on spare flops. Its ``rtl`` check passed 7 of 7 on
-the trial database of the change on the present flow's clock tree, and has
-not yet run on a routed ECO B of the current RTL; nor has ``make
-eco-b-rtl-names``.
+that the change places on spare flops, so the logic that they feed rests on
+the ``rtl`` check's random runs, while ``equiv`` proves them against the
+patched netlist under the spare names. ``make eco-b-rtl-names`` runs the
+``rtl`` check again on a copy whose spare flops carry their registers'
+names. On the routed ECO B it fails with 1,357 registers differing and
+registers of equal names left unpaired, for a cause not found, so it is not
+part of ``make eco-b-signoff`` (runs/relayout.rst).
 
 The testbench checks the parity counter only as a lower bound, because the
 walker may read one payload word more than once. The flush outcome for a
