@@ -25,7 +25,9 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+# slews and loads are kept within 90% of Liberty's limits, as flow/eco.tcl keeps them on the routed database, so that
+# the detailed route and an ECO's reroute of nearby nets have room (a beam bank word's QN read 93.7% after the route)
+repair_design -slew_margin 10 -cap_margin 5
 # no gate is cloned, so that every reader of the walker's job take stays on the gate that ECO B gates
 repair_timing -setup -skip_gate_cloning -setup_margin 10 -max_iterations 600 -verbose
 # routing moved fast-corner hold by up to 12 ps against this estimate on the first routed database
