@@ -643,9 +643,9 @@ during the walk, at most the next packet's beats, and 0 when LEN is at most
 64 bits. At rank 3 and 4 with Mv = 4, chunk writes can also wait for
 bank-queue credits, which T leaves out.
 
-For rank-1 reports the largest T of each profile shape sets the largest
-LANES at which a stream of one-vector reports keeps one vector every
-240/LANES cycles:
+For rank-1 reports with LEN = G0 + G1 + G2, the largest T of each profile
+shape sets the largest LANES at which a stream of one-vector reports keeps
+one vector every 240/LANES cycles:
 
 .. list-table::
    :header-rows: 1
