@@ -208,8 +208,12 @@ if {$repair} {
   write_spef $build/5_eco.spef
   set after {}
 } else {
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  file copy -force $build/5_route.spef $build/5_eco.spef
+  # file copy keeps the source's date, which would leave the copy older than this stage's inputs and make run
+  # the stage again on every call
+  foreach suffix {odb spef} {
+    file copy -force $build/5_route.$suffix $build/5_eco.$suffix
+    file mtime $build/5_eco.$suffix [clock seconds]
+  }
 }
 
 # after a repair, the figures come from the eco stage's own report sessions

@@ -102,8 +102,12 @@ if {[llength $moved]} {
     }
   }
 } else {
-  file copy -force $build/5_eco.odb $build/5_port.odb
-  file copy -force $build/5_eco.spef $build/5_port.spef
+  # file copy keeps the source's date, which would leave the copy older than this stage's inputs and make run
+  # the stage again on every call
+  foreach suffix {odb spef} {
+    file copy -force $build/5_eco.$suffix $build/5_port.$suffix
+    file mtime $build/5_port.$suffix [clock seconds]
+  }
 }
 
 set figures [open $build/reports/port_clocks.txt w]
