@@ -67,7 +67,10 @@ Timing at the boundary
 Times count from the mean clock arrival at the block's registers, and the
 port registers on each edge arrive within 30 ps of that mean. The flow
 balances them after the tree is built, and the signed-off base reads at most
-27.2 ps at SS.
+28.5 ps at SS on the west, east and north edges and for the resets. The
+registers behind the scan outputs on the south edge read up to 38.0 ps at
+SS (``pr_rdata[41]``, behind ``scan_out[0]``), within the test ports' budget
+of half a period.
 
 Power
 -----
@@ -76,7 +79,7 @@ The block's M9 straps are fed by the SoC's bumps at a 40 um pitch for each
 rail, each rail's bumps on a 40 um lattice from the die's south-west corner
 (supply rows at y = 15, 55 and 95 um, ground rows at 35, 75 and 115 um). The
 static IR drop inside the block is held to 3% of the supply on each rail;
-the signed-off base uses 2.12% on VDD and 2.45% on VSS with workload
+the signed-off base uses 2.12% on VDD and 2.46% on VSS with workload
 activity at TT, so the levels above must budget their own drop on top of
 that. The worst points are the two ends of the beam-bank column. The
 power and drop figures rest on the SRAMs' typical-only views and are

@@ -697,11 +697,11 @@ lane takes about 12,200 cells (1,938 flops and eight 16 x 8 multipliers) and
 the rest of the block about 41,000. LANES is therefore 4, the smallest
 allowed value, and a vector takes 60 cycles on the east port.
 
-The planned size is about 92,000 synthesized cells and about 109,000 standard
-cells in the routed layout, where the clock tree, the port buffers and the
-timing repair add the difference (tap, fill and decap cells are not
-counted). The limits keep ``cells = 100000`` as the planned synthesized
-size, so sign-off's size check bounds synthesis at 150,000 cells. The layout
+The signed-off base has 90,307 synthesized cells and 120,715 standard cells
+in the routed layout, where the clock tree, the port buffers, the spare
+islands and the timing repair add the difference (tap, fill and decap cells
+are not counted). The limits keep ``cells = 100000`` as the planned
+synthesized size, so sign-off's size check bounds synthesis at 150,000 cells. The layout
 count is reported by the project's own target check and is not judged
 against a ceiling.
 
@@ -1496,8 +1496,8 @@ it later, so it closes with room for both:
   and 50 to 63 ps at SS into loads up to 1.4 fF, and a change can take one
   for each endpoint short of hold.
 - Static drop. Each rail reads at most 2.8% in the base, so that both
-  changes, whose spares switch a few hundred gates of the 110,000, stay under
+  changes, whose spares switch a few hundred gates of the 120,715, stay under
   the 3% limit. The ground grid gains a second M6 strap in each 2.5 um pitch
   over the south 40 um of the core and two M7 straps in each 5 um pitch over
-  the bank column (x from 88 to 143 um). With them the worst drop is 2.45%
+  the bank column (x from 88 to 143 um). With them the worst drop is 2.46%
   on VSS, at the south end of the bank column, and 2.12% on VDD.

@@ -368,3 +368,182 @@ between the eco stage and the finish, moves a port register more than
 nets again with every other wire held. Its worst hold path, to
 ``u_walker.cache_data[2][41]``, had 30.2 ps at FF against the 26.5 ps that
 the leaf buffer adds there. The run went on from that stage.
+
+Sixth run, the whole flow again
+-------------------------------
+
+``make signoff`` on a clean clone of commit 6bbf135, in a clone beside the
+locked limits, from an empty build folder on a new machine. Before its
+global route started, the clone took commit 7fcf177, whose global route
+repairs slew and load to within 90% and 95% of Liberty's limits
+(``repair_design -slew_margin 10 -cap_margin 5``), the rule that
+flow/eco.tcl applies on the routed database, and commit 76b7f1b, which
+changes only the specification. Every stage therefore ran from the files of
+commit 76b7f1b. Synthesis, the floorplan and the clock tree gave the same
+figures as the fourth run.
+
+.. list-table:: Base, flow reports (func, SS setup, FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - synthesis
+     - 211 s
+     - –
+     - –
+     - 90,307 cells, 14,186.6 um²
+   * - floorplan, grid and spares
+     - 113 s
+     - –
+     - –
+     - 46.33% without the spares, 47.34% with them
+   * - global placement
+     - 502 s
+     - –
+     - –
+     - 211,888 supply pins, none off its net
+   * - placement
+     - 479 s
+     - −2.4
+     - +0.3
+     - ideal clocks
+   * - clock tree
+     - 599 s
+     - +15.0
+     - +9.8
+     - scan port registers up to +37.0 ps; clock pin slew 53.4 ps at TT
+   * - global route
+     - 2,065 s
+     - +0.5
+     - +11.5 (SS)
+     - 0 overflow; ``repair_design`` found 8 nets over 90% of the slew
+       limit and put 16 buffers on them
+   * - detailed route (14 threads), then the mend stage
+     - 4,846 s, 86 s
+     - +29.3
+     - +5.9
+     - 0 markers after eight passes (32,841, 4,878, 3,679, 154, 4, 1, 0);
+       120,715 cells, fill and taps aside
+   * - repair on the routed database
+     - 107 s
+     - +29.3
+     - +5.9
+     - worst slew 89.4% of its limit at SS, clock pin slew 44.0 ps at TT:
+       nothing to repair
+   * - port register clocks
+     - 115 s
+     - +29.3
+     - +5.9
+     - no port register over 40 ps after the mean (scan −18.4 to +38.0 ps,
+       west −12.1 to +28.5, east −21.0 to +28.5 at SS): nothing moved
+   * - finish, views (three corners)
+     - 67 s, 392 s
+     - –
+     - –
+     - –
+
+With the margin at global route the detailed route left the worst slew at
+SS at 89.4% of the limit, under the 90% at which flow/eco.tcl repairs, so
+the eco stage took 107 s where the fifth run's took 4,477 s, and no port
+register came near the 40 ps at which flow/port_clocks.tcl moves one.
+
+.. image:: layout.png
+   :width: 640
+
+The picture is drawn by flow/finish.tcl from the base's final database.
+
+Sign-off
+^^^^^^^^
+
+The sign-offs and the ECO routes took turns on one lock; ECO A's route ran
+ahead of the base's sign-off. The eco and port register stages ran a second
+time, with the same results, before the base's sign-off, since each had
+copied its database with the source's date (mended in commit fca10f2,
+which the run did not take).
+
+.. code-block:: text
+
+   SIGNOFF PASS jasmine_csid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off against the fourth and fifth runs (func; setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run, base
+     - Fifth run, base
+     - Sixth run, base
+     - Fourth run, ECO A / ECO B
+     - Sixth run, ECO A / ECO B
+   * - verdict
+     - PASS, 28 passed
+     - FAIL, ``clocks``
+     - PASS, 28 passed
+     - FAIL / FAIL, ``electrical``
+     - PASS, 29 passed / running
+   * - setup WNS (ps)
+     - +28.8
+     - +24.9
+     - +29.3
+     - +30.6 / +29.8
+     - +29.0 / running
+   * - hold WNS (ps)
+     - +4.8
+     - +5.3
+     - +5.9
+     - +3.6 / +4.7
+     - +5.0 / running
+   * - worst slew at SS (ns, limit 0.32)
+     - 0.300
+     - at most 0.288
+     - 0.286
+     - 0.323 / 0.323
+     - 0.293 / running
+   * - port registers after the mean clk arrival at SS (ps, limit 44.4)
+     - 39.1
+     - 44.6
+     - 38.0
+     - passed / passed
+     - 37.0 / running
+   * - clock pin slew at TT (ps, limit 60)
+     - 44.7
+     - –
+     - 44.0
+     - –
+     - 44.8 / running
+   * - IR drop VDD / VSS (%)
+     - 2.12 / 2.46
+     - –
+     - 2.12 / 2.46
+     - –
+     - 2.12 / 2.46, running
+   * - cells, fill and taps aside
+     - 120,705
+     - 120,726
+     - 120,715
+     - –
+     - 120,715 / running
+
+The base's worst setup path runs from ``dsc_tready`` to a descriptor queue
+entry's clock gate enable, its worst hold at FF from lane 1's
+``amp_pp_hi[17]`` to a beam bank word's scan input. Power is 113.0 mW at
+TT on the workload. ``rtl`` passed 7 of 7 on the base, with 44 of 45,238
+compare points left to its random runs.
+
+ECO A took 114 spares (20 inv1, 20 xnor2, 46 nor2, 8 xor2, 20 nand2) and
+added, removed, resized and moved no cell (``cells_added`` 0 of at most
+200, ``cells_moved`` 0 of at most 1,207 in the sign-off's goals); 6,946
+nets were routed again in 1,398 s with no marker, and ``frozen`` found no
+change to the base layers, the placement or the clock tree. Its ``rtl``
+passed 7 of 7 with 45 compare points left to random runs.
+
+The own checks passed on the base and on ECO A: scan shift through the 16
+chains (960, 960, 961, 961, 960, 961, 961, 960, 961, 961, 961, 961, 960,
+961, 961 and 435 registers), SLVT share 12.36%, starting utilization
+46.33%, all 120,715 cells placed, the floorplan check with the spare rules
+(15 of 15) and the four-state reset run.
+
+ECO B on ECO A was in its route at this commit.
