@@ -555,3 +555,48 @@ standard-cell area without taps. A dash means the stage was not reached.
      - –
      - 15,580 with the tree and repairs
      - relayout.rst
+   * - fourth release run, base signed off; ECO A and ECO B failed ``electrical``
+     - sign-off
+     - +28.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - –
+     - relayout.rst
+   * - fifth run, the fourth's base from its eco stage; failed ``clocks``
+     - sign-off
+     - +24.9
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - –
+     - relayout.rst
+   * - sixth release run (commit 76b7f1b), global route with 90% slew margin
+     - global route
+     - +0.5
+     - 0
+     - +11.5 (SS)
+     - 0
+     - –
+     - –
+     - relayout.rst
+   * - sixth release run, base signed off
+     - sign-off
+     - +29.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 15,831
+     - relayout.rst
+   * - sixth release run, ECO A signed off
+     - sign-off
+     - +29.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 15,831
+     - relayout.rst
