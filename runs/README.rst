@@ -600,3 +600,12 @@ standard-cell area without taps. A dash means the stage was not reached.
      - 0
      - 15,831
      - relayout.rst
+   * - sixth release run, ECO B signed off
+     - sign-off
+     - +30.2
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 15,831
+     - relayout.rst

@@ -468,6 +468,7 @@ which the run did not take).
 
    SIGNOFF PASS jasmine_csid: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS jasmine_csid_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jasmine_csid_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table:: Sign-off against the fourth and fifth runs (func; setup at SS, hold at FF)
    :header-rows: 1
@@ -483,49 +484,49 @@ which the run did not take).
      - FAIL, ``clocks``
      - PASS, 28 passed
      - FAIL / FAIL, ``electrical``
-     - PASS, 29 passed / running
+     - PASS, 29 passed / PASS, 29 passed
    * - setup WNS (ps)
      - +28.8
      - +24.9
      - +29.3
      - +30.6 / +29.8
-     - +29.0 / running
+     - +29.0 / +30.2
    * - hold WNS (ps)
      - +4.8
      - +5.3
      - +5.9
      - +3.6 / +4.7
-     - +5.0 / running
+     - +5.0 / +5.7
    * - worst slew at SS (ns, limit 0.32)
      - 0.300
      - at most 0.288
      - 0.286
      - 0.323 / 0.323
-     - 0.293 / running
+     - 0.293 / 0.293
    * - port registers after the mean clk arrival at SS (ps, limit 44.4)
      - 39.1
      - 44.6
      - 38.0
      - passed / passed
-     - 37.0 / running
+     - 37.0 / 37.1
    * - clock pin slew at TT (ps, limit 60)
      - 44.7
      - –
      - 44.0
      - –
-     - 44.8 / running
+     - 44.8 / 48.5
    * - IR drop VDD / VSS (%)
      - 2.12 / 2.46
      - –
      - 2.12 / 2.46
      - –
-     - 2.12 / 2.46, running
+     - 2.12 / 2.46 both
    * - cells, fill and taps aside
      - 120,705
      - 120,726
      - 120,715
      - –
-     - 120,715 / running
+     - 120,715 / 120,715
 
 The base's worst setup path runs from ``dsc_tready`` to a descriptor queue
 entry's clock gate enable, its worst hold at FF from lane 1's
@@ -540,10 +541,24 @@ nets were routed again in 1,398 s with no marker, and ``frozen`` found no
 change to the base layers, the placement or the clock tree. Its ``rtl``
 passed 7 of 7 with 45 compare points left to random runs.
 
-The own checks passed on the base and on ECO A: scan shift through the 16
+The own checks passed on the base, ECO A and ECO B: scan shift through the 16
 chains (960, 960, 961, 961, 960, 961, 961, 960, 961, 961, 961, 961, 960,
 961, 961 and 435 registers), SLVT share 12.36%, starting utilization
 46.33%, all 120,715 cells placed, the floorplan check with the spare rules
 (15 of 15) and the four-state reset run.
 
-ECO B on ECO A was in its route at this commit.
+ECO B on ECO A took 99 spares (8 flops, 41 inv1, 23 nand2, 18 nor2, 5
+aoi21, 4 aoi22), reused 19 gates and recycled 8, and added, removed,
+resized and moved no cell (``cells_added`` 0 of at most 200,
+``cells_moved`` 0 of at most 1,207); 12,773 nets were routed again in
+2,902 s with no marker, and ``frozen`` found no change to the base layers,
+the placement or the clock tree. Its worst setup at SS is +30.2 ps and its
+worst hold at FF +5.7 ps, its clock pin slew 48.5 ps at TT. Its ``rtl``
+check passed 7 of 7 with only the eight registers on spare flops under
+``[[retimed]]``, leaving 43 of 45,262 compare points to its random runs
+(``u_walker.pick_passes[1]``, ``start_lane[2]``, ``start_lane[3]`` and 40
+more). ``make eco-b-rtl-names``, which is not part of ``make signoff``, was
+not run on it.
+
+``make signoff`` thus laid out the base, ECO A and ECO B once and signed
+off all three at every corner and mode.
